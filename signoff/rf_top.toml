@@ -125,102 +125,102 @@ reason = "scan flops replace the flops after the floorplan, and the top's chains
 [power]
 # Written by flow/rf_top/bumps.tcl from the outline
 sources.VDD = [
-  ["M9", 5.344, 34.950], ["M9", 5.344, 38.950], ["M9", 5.344, 42.950], ["M9", 5.344, 46.950], ["M9", 5.344, 50.950],
-  ["M9", 5.344, 74.950], ["M9", 5.344, 78.950], ["M9", 5.344, 82.950], ["M9", 5.344, 86.950], ["M9", 5.344, 90.950],
-  ["M9", 5.344, 114.950], ["M9", 5.344, 118.950], ["M9", 5.344, 122.950], ["M9", 5.344, 126.950], ["M9", 5.344, 130.950],
-  ["M9", 5.344, 154.950], ["M9", 5.344, 158.950], ["M9", 5.344, 162.950], ["M9", 5.344, 166.950], ["M9", 5.344, 170.950],
-  ["M9", 5.344, 194.950], ["M9", 5.344, 198.950], ["M9", 5.344, 202.950], ["M9", 5.344, 206.950], ["M9", 5.344, 210.950],
-  ["M9", 5.344, 234.950], ["M9", 5.344, 238.950], ["M9", 5.344, 242.950], ["M9", 5.344, 246.950], ["M9", 5.344, 250.950],
-  ["M9", 5.344, 274.950], ["M9", 5.344, 278.950], ["M9", 5.344, 282.950], ["M9", 5.344, 286.950], ["M9", 5.344, 290.950],
-  ["M9", 5.344, 314.950], ["M9", 5.344, 318.950], ["M9", 5.344, 322.950], ["M9", 5.344, 326.950], ["M9", 5.344, 330.950],
-  ["M9", 45.344, 34.950], ["M9", 45.344, 38.950], ["M9", 45.344, 42.950], ["M9", 45.344, 46.950], ["M9", 45.344, 50.950],
-  ["M9", 45.344, 74.950], ["M9", 45.344, 78.950], ["M9", 45.344, 82.950], ["M9", 45.344, 86.950], ["M9", 45.344, 90.950],
-  ["M9", 45.344, 114.950], ["M9", 45.344, 118.950], ["M9", 45.344, 122.950], ["M9", 45.344, 126.950], ["M9", 45.344, 130.950],
-  ["M9", 45.344, 154.950], ["M9", 45.344, 158.950], ["M9", 45.344, 162.950], ["M9", 45.344, 166.950], ["M9", 45.344, 170.950],
-  ["M9", 45.344, 194.950], ["M9", 45.344, 198.950], ["M9", 45.344, 202.950], ["M9", 45.344, 206.950], ["M9", 45.344, 210.950],
-  ["M9", 45.344, 234.950], ["M9", 45.344, 238.950], ["M9", 45.344, 242.950], ["M9", 45.344, 246.950], ["M9", 45.344, 250.950],
-  ["M9", 45.344, 274.950], ["M9", 45.344, 278.950], ["M9", 45.344, 282.950], ["M9", 45.344, 286.950], ["M9", 45.344, 290.950],
-  ["M9", 45.344, 314.950], ["M9", 45.344, 318.950], ["M9", 45.344, 322.950], ["M9", 45.344, 326.950], ["M9", 45.344, 330.950],
-  ["M9", 85.344, 34.950], ["M9", 85.344, 38.950], ["M9", 85.344, 42.950], ["M9", 85.344, 46.950], ["M9", 85.344, 50.950],
-  ["M9", 85.344, 74.950], ["M9", 85.344, 78.950], ["M9", 85.344, 82.950], ["M9", 85.344, 86.950], ["M9", 85.344, 90.950],
-  ["M9", 85.344, 114.950], ["M9", 85.344, 118.950], ["M9", 85.344, 122.950], ["M9", 85.344, 126.950], ["M9", 85.344, 130.950],
-  ["M9", 85.344, 154.950], ["M9", 85.344, 158.950], ["M9", 85.344, 162.950], ["M9", 85.344, 166.950], ["M9", 85.344, 170.950],
-  ["M9", 85.344, 194.950], ["M9", 85.344, 198.950], ["M9", 85.344, 202.950], ["M9", 85.344, 206.950], ["M9", 85.344, 210.950],
-  ["M9", 85.344, 234.950], ["M9", 85.344, 238.950], ["M9", 85.344, 242.950], ["M9", 85.344, 246.950], ["M9", 85.344, 250.950],
-  ["M9", 85.344, 274.950], ["M9", 85.344, 278.950], ["M9", 85.344, 282.950], ["M9", 85.344, 286.950], ["M9", 85.344, 290.950],
-  ["M9", 85.344, 314.950], ["M9", 85.344, 318.950], ["M9", 85.344, 322.950], ["M9", 85.344, 326.950], ["M9", 85.344, 330.950],
-  ["M9", 125.344, 34.950], ["M9", 125.344, 38.950], ["M9", 125.344, 42.950], ["M9", 125.344, 46.950], ["M9", 125.344, 50.950],
-  ["M9", 125.344, 74.950], ["M9", 125.344, 78.950], ["M9", 125.344, 82.950], ["M9", 125.344, 86.950], ["M9", 125.344, 90.950],
-  ["M9", 125.344, 114.950], ["M9", 125.344, 118.950], ["M9", 125.344, 122.950], ["M9", 125.344, 126.950], ["M9", 125.344, 130.950],
-  ["M9", 125.344, 154.950], ["M9", 125.344, 158.950], ["M9", 125.344, 162.950], ["M9", 125.344, 166.950], ["M9", 125.344, 170.950],
-  ["M9", 125.344, 194.950], ["M9", 125.344, 198.950], ["M9", 125.344, 202.950], ["M9", 125.344, 206.950], ["M9", 125.344, 210.950],
-  ["M9", 125.344, 234.950], ["M9", 125.344, 238.950], ["M9", 125.344, 242.950], ["M9", 125.344, 246.950], ["M9", 125.344, 250.950],
-  ["M9", 125.344, 274.950], ["M9", 125.344, 278.950], ["M9", 125.344, 282.950], ["M9", 125.344, 286.950], ["M9", 125.344, 290.950],
-  ["M9", 125.344, 314.950], ["M9", 125.344, 318.950], ["M9", 125.344, 322.950], ["M9", 125.344, 326.950], ["M9", 125.344, 330.950],
-  ["M9", 165.344, 34.950], ["M9", 165.344, 38.950], ["M9", 165.344, 42.950], ["M9", 165.344, 46.950], ["M9", 165.344, 50.950],
-  ["M9", 165.344, 74.950], ["M9", 165.344, 78.950], ["M9", 165.344, 82.950], ["M9", 165.344, 86.950], ["M9", 165.344, 90.950],
-  ["M9", 165.344, 114.950], ["M9", 165.344, 118.950], ["M9", 165.344, 122.950], ["M9", 165.344, 126.950], ["M9", 165.344, 130.950],
-  ["M9", 165.344, 154.950], ["M9", 165.344, 158.950], ["M9", 165.344, 162.950], ["M9", 165.344, 166.950], ["M9", 165.344, 170.950],
-  ["M9", 165.344, 194.950], ["M9", 165.344, 198.950], ["M9", 165.344, 202.950], ["M9", 165.344, 206.950], ["M9", 165.344, 210.950],
-  ["M9", 165.344, 234.950], ["M9", 165.344, 238.950], ["M9", 165.344, 242.950], ["M9", 165.344, 246.950], ["M9", 165.344, 250.950],
-  ["M9", 165.344, 274.950], ["M9", 165.344, 278.950], ["M9", 165.344, 282.950], ["M9", 165.344, 286.950], ["M9", 165.344, 290.950],
-  ["M9", 165.344, 314.950], ["M9", 165.344, 318.950], ["M9", 165.344, 322.950], ["M9", 165.344, 326.950], ["M9", 165.344, 330.950],
-  ["M9", 205.344, 34.950], ["M9", 205.344, 38.950], ["M9", 205.344, 42.950], ["M9", 205.344, 46.950], ["M9", 205.344, 50.950],
-  ["M9", 205.344, 74.950], ["M9", 205.344, 78.950], ["M9", 205.344, 82.950], ["M9", 205.344, 86.950], ["M9", 205.344, 90.950],
-  ["M9", 205.344, 114.950], ["M9", 205.344, 118.950], ["M9", 205.344, 122.950], ["M9", 205.344, 126.950], ["M9", 205.344, 130.950],
-  ["M9", 205.344, 154.950], ["M9", 205.344, 158.950], ["M9", 205.344, 162.950], ["M9", 205.344, 166.950], ["M9", 205.344, 170.950],
-  ["M9", 205.344, 194.950], ["M9", 205.344, 198.950], ["M9", 205.344, 202.950], ["M9", 205.344, 206.950], ["M9", 205.344, 210.950],
-  ["M9", 205.344, 234.950], ["M9", 205.344, 238.950], ["M9", 205.344, 242.950], ["M9", 205.344, 246.950], ["M9", 205.344, 250.950],
-  ["M9", 205.344, 274.950], ["M9", 205.344, 278.950], ["M9", 205.344, 282.950], ["M9", 205.344, 286.950], ["M9", 205.344, 290.950],
-  ["M9", 205.344, 314.950], ["M9", 205.344, 318.950], ["M9", 205.344, 322.950], ["M9", 205.344, 326.950], ["M9", 205.344, 330.950],
+  ["M9", 2.844, 34.950], ["M9", 2.844, 38.950], ["M9", 2.844, 42.950], ["M9", 2.844, 46.950], ["M9", 2.844, 50.950], ["M9", 7.844, 34.950], ["M9", 7.844, 38.950], ["M9", 7.844, 42.950], ["M9", 7.844, 46.950], ["M9", 7.844, 50.950],
+  ["M9", 2.844, 74.950], ["M9", 2.844, 78.950], ["M9", 2.844, 82.950], ["M9", 2.844, 86.950], ["M9", 2.844, 90.950], ["M9", 7.844, 74.950], ["M9", 7.844, 78.950], ["M9", 7.844, 82.950], ["M9", 7.844, 86.950], ["M9", 7.844, 90.950],
+  ["M9", 2.844, 114.950], ["M9", 2.844, 118.950], ["M9", 2.844, 122.950], ["M9", 2.844, 126.950], ["M9", 2.844, 130.950], ["M9", 7.844, 114.950], ["M9", 7.844, 118.950], ["M9", 7.844, 122.950], ["M9", 7.844, 126.950], ["M9", 7.844, 130.950],
+  ["M9", 2.844, 154.950], ["M9", 2.844, 158.950], ["M9", 2.844, 162.950], ["M9", 2.844, 166.950], ["M9", 2.844, 170.950], ["M9", 7.844, 154.950], ["M9", 7.844, 158.950], ["M9", 7.844, 162.950], ["M9", 7.844, 166.950], ["M9", 7.844, 170.950],
+  ["M9", 2.844, 194.950], ["M9", 2.844, 198.950], ["M9", 2.844, 202.950], ["M9", 2.844, 206.950], ["M9", 2.844, 210.950], ["M9", 7.844, 194.950], ["M9", 7.844, 198.950], ["M9", 7.844, 202.950], ["M9", 7.844, 206.950], ["M9", 7.844, 210.950],
+  ["M9", 2.844, 234.950], ["M9", 2.844, 238.950], ["M9", 2.844, 242.950], ["M9", 2.844, 246.950], ["M9", 2.844, 250.950], ["M9", 7.844, 234.950], ["M9", 7.844, 238.950], ["M9", 7.844, 242.950], ["M9", 7.844, 246.950], ["M9", 7.844, 250.950],
+  ["M9", 2.844, 274.950], ["M9", 2.844, 278.950], ["M9", 2.844, 282.950], ["M9", 2.844, 286.950], ["M9", 2.844, 290.950], ["M9", 7.844, 274.950], ["M9", 7.844, 278.950], ["M9", 7.844, 282.950], ["M9", 7.844, 286.950], ["M9", 7.844, 290.950],
+  ["M9", 2.844, 314.950], ["M9", 2.844, 318.950], ["M9", 2.844, 322.950], ["M9", 2.844, 326.950], ["M9", 2.844, 330.950], ["M9", 7.844, 314.950], ["M9", 7.844, 318.950], ["M9", 7.844, 322.950], ["M9", 7.844, 326.950], ["M9", 7.844, 330.950],
+  ["M9", 42.844, 34.950], ["M9", 42.844, 38.950], ["M9", 42.844, 42.950], ["M9", 42.844, 46.950], ["M9", 42.844, 50.950], ["M9", 47.844, 34.950], ["M9", 47.844, 38.950], ["M9", 47.844, 42.950], ["M9", 47.844, 46.950], ["M9", 47.844, 50.950],
+  ["M9", 42.844, 74.950], ["M9", 42.844, 78.950], ["M9", 42.844, 82.950], ["M9", 42.844, 86.950], ["M9", 42.844, 90.950], ["M9", 47.844, 74.950], ["M9", 47.844, 78.950], ["M9", 47.844, 82.950], ["M9", 47.844, 86.950], ["M9", 47.844, 90.950],
+  ["M9", 42.844, 114.950], ["M9", 42.844, 118.950], ["M9", 42.844, 122.950], ["M9", 42.844, 126.950], ["M9", 42.844, 130.950], ["M9", 47.844, 114.950], ["M9", 47.844, 118.950], ["M9", 47.844, 122.950], ["M9", 47.844, 126.950], ["M9", 47.844, 130.950],
+  ["M9", 42.844, 154.950], ["M9", 42.844, 158.950], ["M9", 42.844, 162.950], ["M9", 42.844, 166.950], ["M9", 42.844, 170.950], ["M9", 47.844, 154.950], ["M9", 47.844, 158.950], ["M9", 47.844, 162.950], ["M9", 47.844, 166.950], ["M9", 47.844, 170.950],
+  ["M9", 42.844, 194.950], ["M9", 42.844, 198.950], ["M9", 42.844, 202.950], ["M9", 42.844, 206.950], ["M9", 42.844, 210.950], ["M9", 47.844, 194.950], ["M9", 47.844, 198.950], ["M9", 47.844, 202.950], ["M9", 47.844, 206.950], ["M9", 47.844, 210.950],
+  ["M9", 42.844, 234.950], ["M9", 42.844, 238.950], ["M9", 42.844, 242.950], ["M9", 42.844, 246.950], ["M9", 42.844, 250.950], ["M9", 47.844, 234.950], ["M9", 47.844, 238.950], ["M9", 47.844, 242.950], ["M9", 47.844, 246.950], ["M9", 47.844, 250.950],
+  ["M9", 42.844, 274.950], ["M9", 42.844, 278.950], ["M9", 42.844, 282.950], ["M9", 42.844, 286.950], ["M9", 42.844, 290.950], ["M9", 47.844, 274.950], ["M9", 47.844, 278.950], ["M9", 47.844, 282.950], ["M9", 47.844, 286.950], ["M9", 47.844, 290.950],
+  ["M9", 42.844, 314.950], ["M9", 42.844, 318.950], ["M9", 42.844, 322.950], ["M9", 42.844, 326.950], ["M9", 42.844, 330.950], ["M9", 47.844, 314.950], ["M9", 47.844, 318.950], ["M9", 47.844, 322.950], ["M9", 47.844, 326.950], ["M9", 47.844, 330.950],
+  ["M9", 82.844, 34.950], ["M9", 82.844, 38.950], ["M9", 82.844, 42.950], ["M9", 82.844, 46.950], ["M9", 82.844, 50.950], ["M9", 87.844, 34.950], ["M9", 87.844, 38.950], ["M9", 87.844, 42.950], ["M9", 87.844, 46.950], ["M9", 87.844, 50.950],
+  ["M9", 82.844, 74.950], ["M9", 82.844, 78.950], ["M9", 82.844, 82.950], ["M9", 82.844, 86.950], ["M9", 82.844, 90.950], ["M9", 87.844, 74.950], ["M9", 87.844, 78.950], ["M9", 87.844, 82.950], ["M9", 87.844, 86.950], ["M9", 87.844, 90.950],
+  ["M9", 82.844, 114.950], ["M9", 82.844, 118.950], ["M9", 82.844, 122.950], ["M9", 82.844, 126.950], ["M9", 82.844, 130.950], ["M9", 87.844, 114.950], ["M9", 87.844, 118.950], ["M9", 87.844, 122.950], ["M9", 87.844, 126.950], ["M9", 87.844, 130.950],
+  ["M9", 82.844, 154.950], ["M9", 82.844, 158.950], ["M9", 82.844, 162.950], ["M9", 82.844, 166.950], ["M9", 82.844, 170.950], ["M9", 87.844, 154.950], ["M9", 87.844, 158.950], ["M9", 87.844, 162.950], ["M9", 87.844, 166.950], ["M9", 87.844, 170.950],
+  ["M9", 82.844, 194.950], ["M9", 82.844, 198.950], ["M9", 82.844, 202.950], ["M9", 82.844, 206.950], ["M9", 82.844, 210.950], ["M9", 87.844, 194.950], ["M9", 87.844, 198.950], ["M9", 87.844, 202.950], ["M9", 87.844, 206.950], ["M9", 87.844, 210.950],
+  ["M9", 82.844, 234.950], ["M9", 82.844, 238.950], ["M9", 82.844, 242.950], ["M9", 82.844, 246.950], ["M9", 82.844, 250.950], ["M9", 87.844, 234.950], ["M9", 87.844, 238.950], ["M9", 87.844, 242.950], ["M9", 87.844, 246.950], ["M9", 87.844, 250.950],
+  ["M9", 82.844, 274.950], ["M9", 82.844, 278.950], ["M9", 82.844, 282.950], ["M9", 82.844, 286.950], ["M9", 82.844, 290.950], ["M9", 87.844, 274.950], ["M9", 87.844, 278.950], ["M9", 87.844, 282.950], ["M9", 87.844, 286.950], ["M9", 87.844, 290.950],
+  ["M9", 82.844, 314.950], ["M9", 82.844, 318.950], ["M9", 82.844, 322.950], ["M9", 82.844, 326.950], ["M9", 82.844, 330.950], ["M9", 87.844, 314.950], ["M9", 87.844, 318.950], ["M9", 87.844, 322.950], ["M9", 87.844, 326.950], ["M9", 87.844, 330.950],
+  ["M9", 122.844, 34.950], ["M9", 122.844, 38.950], ["M9", 122.844, 42.950], ["M9", 122.844, 46.950], ["M9", 122.844, 50.950], ["M9", 127.844, 34.950], ["M9", 127.844, 38.950], ["M9", 127.844, 42.950], ["M9", 127.844, 46.950], ["M9", 127.844, 50.950],
+  ["M9", 122.844, 74.950], ["M9", 122.844, 78.950], ["M9", 122.844, 82.950], ["M9", 122.844, 86.950], ["M9", 122.844, 90.950], ["M9", 127.844, 74.950], ["M9", 127.844, 78.950], ["M9", 127.844, 82.950], ["M9", 127.844, 86.950], ["M9", 127.844, 90.950],
+  ["M9", 122.844, 114.950], ["M9", 122.844, 118.950], ["M9", 122.844, 122.950], ["M9", 122.844, 126.950], ["M9", 122.844, 130.950], ["M9", 127.844, 114.950], ["M9", 127.844, 118.950], ["M9", 127.844, 122.950], ["M9", 127.844, 126.950], ["M9", 127.844, 130.950],
+  ["M9", 122.844, 154.950], ["M9", 122.844, 158.950], ["M9", 122.844, 162.950], ["M9", 122.844, 166.950], ["M9", 122.844, 170.950], ["M9", 127.844, 154.950], ["M9", 127.844, 158.950], ["M9", 127.844, 162.950], ["M9", 127.844, 166.950], ["M9", 127.844, 170.950],
+  ["M9", 122.844, 194.950], ["M9", 122.844, 198.950], ["M9", 122.844, 202.950], ["M9", 122.844, 206.950], ["M9", 122.844, 210.950], ["M9", 127.844, 194.950], ["M9", 127.844, 198.950], ["M9", 127.844, 202.950], ["M9", 127.844, 206.950], ["M9", 127.844, 210.950],
+  ["M9", 122.844, 234.950], ["M9", 122.844, 238.950], ["M9", 122.844, 242.950], ["M9", 122.844, 246.950], ["M9", 122.844, 250.950], ["M9", 127.844, 234.950], ["M9", 127.844, 238.950], ["M9", 127.844, 242.950], ["M9", 127.844, 246.950], ["M9", 127.844, 250.950],
+  ["M9", 122.844, 274.950], ["M9", 122.844, 278.950], ["M9", 122.844, 282.950], ["M9", 122.844, 286.950], ["M9", 122.844, 290.950], ["M9", 127.844, 274.950], ["M9", 127.844, 278.950], ["M9", 127.844, 282.950], ["M9", 127.844, 286.950], ["M9", 127.844, 290.950],
+  ["M9", 122.844, 314.950], ["M9", 122.844, 318.950], ["M9", 122.844, 322.950], ["M9", 122.844, 326.950], ["M9", 122.844, 330.950], ["M9", 127.844, 314.950], ["M9", 127.844, 318.950], ["M9", 127.844, 322.950], ["M9", 127.844, 326.950], ["M9", 127.844, 330.950],
+  ["M9", 162.844, 34.950], ["M9", 162.844, 38.950], ["M9", 162.844, 42.950], ["M9", 162.844, 46.950], ["M9", 162.844, 50.950], ["M9", 167.844, 34.950], ["M9", 167.844, 38.950], ["M9", 167.844, 42.950], ["M9", 167.844, 46.950], ["M9", 167.844, 50.950],
+  ["M9", 162.844, 74.950], ["M9", 162.844, 78.950], ["M9", 162.844, 82.950], ["M9", 162.844, 86.950], ["M9", 162.844, 90.950], ["M9", 167.844, 74.950], ["M9", 167.844, 78.950], ["M9", 167.844, 82.950], ["M9", 167.844, 86.950], ["M9", 167.844, 90.950],
+  ["M9", 162.844, 114.950], ["M9", 162.844, 118.950], ["M9", 162.844, 122.950], ["M9", 162.844, 126.950], ["M9", 162.844, 130.950], ["M9", 167.844, 114.950], ["M9", 167.844, 118.950], ["M9", 167.844, 122.950], ["M9", 167.844, 126.950], ["M9", 167.844, 130.950],
+  ["M9", 162.844, 154.950], ["M9", 162.844, 158.950], ["M9", 162.844, 162.950], ["M9", 162.844, 166.950], ["M9", 162.844, 170.950], ["M9", 167.844, 154.950], ["M9", 167.844, 158.950], ["M9", 167.844, 162.950], ["M9", 167.844, 166.950], ["M9", 167.844, 170.950],
+  ["M9", 162.844, 194.950], ["M9", 162.844, 198.950], ["M9", 162.844, 202.950], ["M9", 162.844, 206.950], ["M9", 162.844, 210.950], ["M9", 167.844, 194.950], ["M9", 167.844, 198.950], ["M9", 167.844, 202.950], ["M9", 167.844, 206.950], ["M9", 167.844, 210.950],
+  ["M9", 162.844, 234.950], ["M9", 162.844, 238.950], ["M9", 162.844, 242.950], ["M9", 162.844, 246.950], ["M9", 162.844, 250.950], ["M9", 167.844, 234.950], ["M9", 167.844, 238.950], ["M9", 167.844, 242.950], ["M9", 167.844, 246.950], ["M9", 167.844, 250.950],
+  ["M9", 162.844, 274.950], ["M9", 162.844, 278.950], ["M9", 162.844, 282.950], ["M9", 162.844, 286.950], ["M9", 162.844, 290.950], ["M9", 167.844, 274.950], ["M9", 167.844, 278.950], ["M9", 167.844, 282.950], ["M9", 167.844, 286.950], ["M9", 167.844, 290.950],
+  ["M9", 162.844, 314.950], ["M9", 162.844, 318.950], ["M9", 162.844, 322.950], ["M9", 162.844, 326.950], ["M9", 162.844, 330.950], ["M9", 167.844, 314.950], ["M9", 167.844, 318.950], ["M9", 167.844, 322.950], ["M9", 167.844, 326.950], ["M9", 167.844, 330.950],
+  ["M9", 202.844, 34.950], ["M9", 202.844, 38.950], ["M9", 202.844, 42.950], ["M9", 202.844, 46.950], ["M9", 202.844, 50.950], ["M9", 207.844, 34.950], ["M9", 207.844, 38.950], ["M9", 207.844, 42.950], ["M9", 207.844, 46.950], ["M9", 207.844, 50.950],
+  ["M9", 202.844, 74.950], ["M9", 202.844, 78.950], ["M9", 202.844, 82.950], ["M9", 202.844, 86.950], ["M9", 202.844, 90.950], ["M9", 207.844, 74.950], ["M9", 207.844, 78.950], ["M9", 207.844, 82.950], ["M9", 207.844, 86.950], ["M9", 207.844, 90.950],
+  ["M9", 202.844, 114.950], ["M9", 202.844, 118.950], ["M9", 202.844, 122.950], ["M9", 202.844, 126.950], ["M9", 202.844, 130.950], ["M9", 207.844, 114.950], ["M9", 207.844, 118.950], ["M9", 207.844, 122.950], ["M9", 207.844, 126.950], ["M9", 207.844, 130.950],
+  ["M9", 202.844, 154.950], ["M9", 202.844, 158.950], ["M9", 202.844, 162.950], ["M9", 202.844, 166.950], ["M9", 202.844, 170.950], ["M9", 207.844, 154.950], ["M9", 207.844, 158.950], ["M9", 207.844, 162.950], ["M9", 207.844, 166.950], ["M9", 207.844, 170.950],
+  ["M9", 202.844, 194.950], ["M9", 202.844, 198.950], ["M9", 202.844, 202.950], ["M9", 202.844, 206.950], ["M9", 202.844, 210.950], ["M9", 207.844, 194.950], ["M9", 207.844, 198.950], ["M9", 207.844, 202.950], ["M9", 207.844, 206.950], ["M9", 207.844, 210.950],
+  ["M9", 202.844, 234.950], ["M9", 202.844, 238.950], ["M9", 202.844, 242.950], ["M9", 202.844, 246.950], ["M9", 202.844, 250.950], ["M9", 207.844, 234.950], ["M9", 207.844, 238.950], ["M9", 207.844, 242.950], ["M9", 207.844, 246.950], ["M9", 207.844, 250.950],
+  ["M9", 202.844, 274.950], ["M9", 202.844, 278.950], ["M9", 202.844, 282.950], ["M9", 202.844, 286.950], ["M9", 202.844, 290.950], ["M9", 207.844, 274.950], ["M9", 207.844, 278.950], ["M9", 207.844, 282.950], ["M9", 207.844, 286.950], ["M9", 207.844, 290.950],
+  ["M9", 202.844, 314.950], ["M9", 202.844, 318.950], ["M9", 202.844, 322.950], ["M9", 202.844, 326.950], ["M9", 202.844, 330.950], ["M9", 207.844, 314.950], ["M9", 207.844, 318.950], ["M9", 207.844, 322.950], ["M9", 207.844, 326.950], ["M9", 207.844, 330.950],
 ]
 sources.VSS = [
-  ["M9", 25.344, 14.950], ["M9", 25.344, 18.950], ["M9", 25.344, 22.950], ["M9", 25.344, 26.950], ["M9", 25.344, 30.950],
-  ["M9", 25.344, 54.950], ["M9", 25.344, 58.950], ["M9", 25.344, 62.950], ["M9", 25.344, 66.950], ["M9", 25.344, 70.950],
-  ["M9", 25.344, 94.950], ["M9", 25.344, 98.950], ["M9", 25.344, 102.950], ["M9", 25.344, 106.950], ["M9", 25.344, 110.950],
-  ["M9", 25.344, 134.950], ["M9", 25.344, 138.950], ["M9", 25.344, 142.950], ["M9", 25.344, 146.950], ["M9", 25.344, 150.950],
-  ["M9", 25.344, 174.950], ["M9", 25.344, 178.950], ["M9", 25.344, 182.950], ["M9", 25.344, 186.950], ["M9", 25.344, 190.950],
-  ["M9", 25.344, 214.950], ["M9", 25.344, 218.950], ["M9", 25.344, 222.950], ["M9", 25.344, 226.950], ["M9", 25.344, 230.950],
-  ["M9", 25.344, 254.950], ["M9", 25.344, 258.950], ["M9", 25.344, 262.950], ["M9", 25.344, 266.950], ["M9", 25.344, 270.950],
-  ["M9", 25.344, 294.950], ["M9", 25.344, 298.950], ["M9", 25.344, 302.950], ["M9", 25.344, 306.950], ["M9", 25.344, 310.950],
-  ["M9", 65.344, 14.950], ["M9", 65.344, 18.950], ["M9", 65.344, 22.950], ["M9", 65.344, 26.950], ["M9", 65.344, 30.950],
-  ["M9", 65.344, 54.950], ["M9", 65.344, 58.950], ["M9", 65.344, 62.950], ["M9", 65.344, 66.950], ["M9", 65.344, 70.950],
-  ["M9", 65.344, 94.950], ["M9", 65.344, 98.950], ["M9", 65.344, 102.950], ["M9", 65.344, 106.950], ["M9", 65.344, 110.950],
-  ["M9", 65.344, 134.950], ["M9", 65.344, 138.950], ["M9", 65.344, 142.950], ["M9", 65.344, 146.950], ["M9", 65.344, 150.950],
-  ["M9", 65.344, 174.950], ["M9", 65.344, 178.950], ["M9", 65.344, 182.950], ["M9", 65.344, 186.950], ["M9", 65.344, 190.950],
-  ["M9", 65.344, 214.950], ["M9", 65.344, 218.950], ["M9", 65.344, 222.950], ["M9", 65.344, 226.950], ["M9", 65.344, 230.950],
-  ["M9", 65.344, 254.950], ["M9", 65.344, 258.950], ["M9", 65.344, 262.950], ["M9", 65.344, 266.950], ["M9", 65.344, 270.950],
-  ["M9", 65.344, 294.950], ["M9", 65.344, 298.950], ["M9", 65.344, 302.950], ["M9", 65.344, 306.950], ["M9", 65.344, 310.950],
-  ["M9", 105.344, 14.950], ["M9", 105.344, 18.950], ["M9", 105.344, 22.950], ["M9", 105.344, 26.950], ["M9", 105.344, 30.950],
-  ["M9", 105.344, 54.950], ["M9", 105.344, 58.950], ["M9", 105.344, 62.950], ["M9", 105.344, 66.950], ["M9", 105.344, 70.950],
-  ["M9", 105.344, 94.950], ["M9", 105.344, 98.950], ["M9", 105.344, 102.950], ["M9", 105.344, 106.950], ["M9", 105.344, 110.950],
-  ["M9", 105.344, 134.950], ["M9", 105.344, 138.950], ["M9", 105.344, 142.950], ["M9", 105.344, 146.950], ["M9", 105.344, 150.950],
-  ["M9", 105.344, 174.950], ["M9", 105.344, 178.950], ["M9", 105.344, 182.950], ["M9", 105.344, 186.950], ["M9", 105.344, 190.950],
-  ["M9", 105.344, 214.950], ["M9", 105.344, 218.950], ["M9", 105.344, 222.950], ["M9", 105.344, 226.950], ["M9", 105.344, 230.950],
-  ["M9", 105.344, 254.950], ["M9", 105.344, 258.950], ["M9", 105.344, 262.950], ["M9", 105.344, 266.950], ["M9", 105.344, 270.950],
-  ["M9", 105.344, 294.950], ["M9", 105.344, 298.950], ["M9", 105.344, 302.950], ["M9", 105.344, 306.950], ["M9", 105.344, 310.950],
-  ["M9", 145.344, 14.950], ["M9", 145.344, 18.950], ["M9", 145.344, 22.950], ["M9", 145.344, 26.950], ["M9", 145.344, 30.950],
-  ["M9", 145.344, 54.950], ["M9", 145.344, 58.950], ["M9", 145.344, 62.950], ["M9", 145.344, 66.950], ["M9", 145.344, 70.950],
-  ["M9", 145.344, 94.950], ["M9", 145.344, 98.950], ["M9", 145.344, 102.950], ["M9", 145.344, 106.950], ["M9", 145.344, 110.950],
-  ["M9", 145.344, 134.950], ["M9", 145.344, 138.950], ["M9", 145.344, 142.950], ["M9", 145.344, 146.950], ["M9", 145.344, 150.950],
-  ["M9", 145.344, 174.950], ["M9", 145.344, 178.950], ["M9", 145.344, 182.950], ["M9", 145.344, 186.950], ["M9", 145.344, 190.950],
-  ["M9", 145.344, 214.950], ["M9", 145.344, 218.950], ["M9", 145.344, 222.950], ["M9", 145.344, 226.950], ["M9", 145.344, 230.950],
-  ["M9", 145.344, 254.950], ["M9", 145.344, 258.950], ["M9", 145.344, 262.950], ["M9", 145.344, 266.950], ["M9", 145.344, 270.950],
-  ["M9", 145.344, 294.950], ["M9", 145.344, 298.950], ["M9", 145.344, 302.950], ["M9", 145.344, 306.950], ["M9", 145.344, 310.950],
-  ["M9", 185.344, 14.950], ["M9", 185.344, 18.950], ["M9", 185.344, 22.950], ["M9", 185.344, 26.950], ["M9", 185.344, 30.950],
-  ["M9", 185.344, 54.950], ["M9", 185.344, 58.950], ["M9", 185.344, 62.950], ["M9", 185.344, 66.950], ["M9", 185.344, 70.950],
-  ["M9", 185.344, 94.950], ["M9", 185.344, 98.950], ["M9", 185.344, 102.950], ["M9", 185.344, 106.950], ["M9", 185.344, 110.950],
-  ["M9", 185.344, 134.950], ["M9", 185.344, 138.950], ["M9", 185.344, 142.950], ["M9", 185.344, 146.950], ["M9", 185.344, 150.950],
-  ["M9", 185.344, 174.950], ["M9", 185.344, 178.950], ["M9", 185.344, 182.950], ["M9", 185.344, 186.950], ["M9", 185.344, 190.950],
-  ["M9", 185.344, 214.950], ["M9", 185.344, 218.950], ["M9", 185.344, 222.950], ["M9", 185.344, 226.950], ["M9", 185.344, 230.950],
-  ["M9", 185.344, 254.950], ["M9", 185.344, 258.950], ["M9", 185.344, 262.950], ["M9", 185.344, 266.950], ["M9", 185.344, 270.950],
-  ["M9", 185.344, 294.950], ["M9", 185.344, 298.950], ["M9", 185.344, 302.950], ["M9", 185.344, 306.950], ["M9", 185.344, 310.950],
-  ["M9", 225.344, 14.950], ["M9", 225.344, 18.950], ["M9", 225.344, 22.950], ["M9", 225.344, 26.950], ["M9", 225.344, 30.950],
-  ["M9", 225.344, 54.950], ["M9", 225.344, 58.950], ["M9", 225.344, 62.950], ["M9", 225.344, 66.950], ["M9", 225.344, 70.950],
-  ["M9", 225.344, 94.950], ["M9", 225.344, 98.950], ["M9", 225.344, 102.950], ["M9", 225.344, 106.950], ["M9", 225.344, 110.950],
-  ["M9", 225.344, 134.950], ["M9", 225.344, 138.950], ["M9", 225.344, 142.950], ["M9", 225.344, 146.950], ["M9", 225.344, 150.950],
-  ["M9", 225.344, 174.950], ["M9", 225.344, 178.950], ["M9", 225.344, 182.950], ["M9", 225.344, 186.950], ["M9", 225.344, 190.950],
-  ["M9", 225.344, 214.950], ["M9", 225.344, 218.950], ["M9", 225.344, 222.950], ["M9", 225.344, 226.950], ["M9", 225.344, 230.950],
-  ["M9", 225.344, 254.950], ["M9", 225.344, 258.950], ["M9", 225.344, 262.950], ["M9", 225.344, 266.950], ["M9", 225.344, 270.950],
-  ["M9", 225.344, 294.950], ["M9", 225.344, 298.950], ["M9", 225.344, 302.950], ["M9", 225.344, 306.950], ["M9", 225.344, 310.950],
+  ["M9", 22.844, 14.950], ["M9", 22.844, 18.950], ["M9", 22.844, 22.950], ["M9", 22.844, 26.950], ["M9", 22.844, 30.950], ["M9", 27.844, 14.950], ["M9", 27.844, 18.950], ["M9", 27.844, 22.950], ["M9", 27.844, 26.950], ["M9", 27.844, 30.950],
+  ["M9", 22.844, 54.950], ["M9", 22.844, 58.950], ["M9", 22.844, 62.950], ["M9", 22.844, 66.950], ["M9", 22.844, 70.950], ["M9", 27.844, 54.950], ["M9", 27.844, 58.950], ["M9", 27.844, 62.950], ["M9", 27.844, 66.950], ["M9", 27.844, 70.950],
+  ["M9", 22.844, 94.950], ["M9", 22.844, 98.950], ["M9", 22.844, 102.950], ["M9", 22.844, 106.950], ["M9", 22.844, 110.950], ["M9", 27.844, 94.950], ["M9", 27.844, 98.950], ["M9", 27.844, 102.950], ["M9", 27.844, 106.950], ["M9", 27.844, 110.950],
+  ["M9", 22.844, 134.950], ["M9", 22.844, 138.950], ["M9", 22.844, 142.950], ["M9", 22.844, 146.950], ["M9", 22.844, 150.950], ["M9", 27.844, 134.950], ["M9", 27.844, 138.950], ["M9", 27.844, 142.950], ["M9", 27.844, 146.950], ["M9", 27.844, 150.950],
+  ["M9", 22.844, 174.950], ["M9", 22.844, 178.950], ["M9", 22.844, 182.950], ["M9", 22.844, 186.950], ["M9", 22.844, 190.950], ["M9", 27.844, 174.950], ["M9", 27.844, 178.950], ["M9", 27.844, 182.950], ["M9", 27.844, 186.950], ["M9", 27.844, 190.950],
+  ["M9", 22.844, 214.950], ["M9", 22.844, 218.950], ["M9", 22.844, 222.950], ["M9", 22.844, 226.950], ["M9", 22.844, 230.950], ["M9", 27.844, 214.950], ["M9", 27.844, 218.950], ["M9", 27.844, 222.950], ["M9", 27.844, 226.950], ["M9", 27.844, 230.950],
+  ["M9", 22.844, 254.950], ["M9", 22.844, 258.950], ["M9", 22.844, 262.950], ["M9", 22.844, 266.950], ["M9", 22.844, 270.950], ["M9", 27.844, 254.950], ["M9", 27.844, 258.950], ["M9", 27.844, 262.950], ["M9", 27.844, 266.950], ["M9", 27.844, 270.950],
+  ["M9", 22.844, 294.950], ["M9", 22.844, 298.950], ["M9", 22.844, 302.950], ["M9", 22.844, 306.950], ["M9", 22.844, 310.950], ["M9", 27.844, 294.950], ["M9", 27.844, 298.950], ["M9", 27.844, 302.950], ["M9", 27.844, 306.950], ["M9", 27.844, 310.950],
+  ["M9", 62.844, 14.950], ["M9", 62.844, 18.950], ["M9", 62.844, 22.950], ["M9", 62.844, 26.950], ["M9", 62.844, 30.950], ["M9", 67.844, 14.950], ["M9", 67.844, 18.950], ["M9", 67.844, 22.950], ["M9", 67.844, 26.950], ["M9", 67.844, 30.950],
+  ["M9", 62.844, 54.950], ["M9", 62.844, 58.950], ["M9", 62.844, 62.950], ["M9", 62.844, 66.950], ["M9", 62.844, 70.950], ["M9", 67.844, 54.950], ["M9", 67.844, 58.950], ["M9", 67.844, 62.950], ["M9", 67.844, 66.950], ["M9", 67.844, 70.950],
+  ["M9", 62.844, 94.950], ["M9", 62.844, 98.950], ["M9", 62.844, 102.950], ["M9", 62.844, 106.950], ["M9", 62.844, 110.950], ["M9", 67.844, 94.950], ["M9", 67.844, 98.950], ["M9", 67.844, 102.950], ["M9", 67.844, 106.950], ["M9", 67.844, 110.950],
+  ["M9", 62.844, 134.950], ["M9", 62.844, 138.950], ["M9", 62.844, 142.950], ["M9", 62.844, 146.950], ["M9", 62.844, 150.950], ["M9", 67.844, 134.950], ["M9", 67.844, 138.950], ["M9", 67.844, 142.950], ["M9", 67.844, 146.950], ["M9", 67.844, 150.950],
+  ["M9", 62.844, 174.950], ["M9", 62.844, 178.950], ["M9", 62.844, 182.950], ["M9", 62.844, 186.950], ["M9", 62.844, 190.950], ["M9", 67.844, 174.950], ["M9", 67.844, 178.950], ["M9", 67.844, 182.950], ["M9", 67.844, 186.950], ["M9", 67.844, 190.950],
+  ["M9", 62.844, 214.950], ["M9", 62.844, 218.950], ["M9", 62.844, 222.950], ["M9", 62.844, 226.950], ["M9", 62.844, 230.950], ["M9", 67.844, 214.950], ["M9", 67.844, 218.950], ["M9", 67.844, 222.950], ["M9", 67.844, 226.950], ["M9", 67.844, 230.950],
+  ["M9", 62.844, 254.950], ["M9", 62.844, 258.950], ["M9", 62.844, 262.950], ["M9", 62.844, 266.950], ["M9", 62.844, 270.950], ["M9", 67.844, 254.950], ["M9", 67.844, 258.950], ["M9", 67.844, 262.950], ["M9", 67.844, 266.950], ["M9", 67.844, 270.950],
+  ["M9", 62.844, 294.950], ["M9", 62.844, 298.950], ["M9", 62.844, 302.950], ["M9", 62.844, 306.950], ["M9", 62.844, 310.950], ["M9", 67.844, 294.950], ["M9", 67.844, 298.950], ["M9", 67.844, 302.950], ["M9", 67.844, 306.950], ["M9", 67.844, 310.950],
+  ["M9", 102.844, 14.950], ["M9", 102.844, 18.950], ["M9", 102.844, 22.950], ["M9", 102.844, 26.950], ["M9", 102.844, 30.950], ["M9", 107.844, 14.950], ["M9", 107.844, 18.950], ["M9", 107.844, 22.950], ["M9", 107.844, 26.950], ["M9", 107.844, 30.950],
+  ["M9", 102.844, 54.950], ["M9", 102.844, 58.950], ["M9", 102.844, 62.950], ["M9", 102.844, 66.950], ["M9", 102.844, 70.950], ["M9", 107.844, 54.950], ["M9", 107.844, 58.950], ["M9", 107.844, 62.950], ["M9", 107.844, 66.950], ["M9", 107.844, 70.950],
+  ["M9", 102.844, 94.950], ["M9", 102.844, 98.950], ["M9", 102.844, 102.950], ["M9", 102.844, 106.950], ["M9", 102.844, 110.950], ["M9", 107.844, 94.950], ["M9", 107.844, 98.950], ["M9", 107.844, 102.950], ["M9", 107.844, 106.950], ["M9", 107.844, 110.950],
+  ["M9", 102.844, 134.950], ["M9", 102.844, 138.950], ["M9", 102.844, 142.950], ["M9", 102.844, 146.950], ["M9", 102.844, 150.950], ["M9", 107.844, 134.950], ["M9", 107.844, 138.950], ["M9", 107.844, 142.950], ["M9", 107.844, 146.950], ["M9", 107.844, 150.950],
+  ["M9", 102.844, 174.950], ["M9", 102.844, 178.950], ["M9", 102.844, 182.950], ["M9", 102.844, 186.950], ["M9", 102.844, 190.950], ["M9", 107.844, 174.950], ["M9", 107.844, 178.950], ["M9", 107.844, 182.950], ["M9", 107.844, 186.950], ["M9", 107.844, 190.950],
+  ["M9", 102.844, 214.950], ["M9", 102.844, 218.950], ["M9", 102.844, 222.950], ["M9", 102.844, 226.950], ["M9", 102.844, 230.950], ["M9", 107.844, 214.950], ["M9", 107.844, 218.950], ["M9", 107.844, 222.950], ["M9", 107.844, 226.950], ["M9", 107.844, 230.950],
+  ["M9", 102.844, 254.950], ["M9", 102.844, 258.950], ["M9", 102.844, 262.950], ["M9", 102.844, 266.950], ["M9", 102.844, 270.950], ["M9", 107.844, 254.950], ["M9", 107.844, 258.950], ["M9", 107.844, 262.950], ["M9", 107.844, 266.950], ["M9", 107.844, 270.950],
+  ["M9", 102.844, 294.950], ["M9", 102.844, 298.950], ["M9", 102.844, 302.950], ["M9", 102.844, 306.950], ["M9", 102.844, 310.950], ["M9", 107.844, 294.950], ["M9", 107.844, 298.950], ["M9", 107.844, 302.950], ["M9", 107.844, 306.950], ["M9", 107.844, 310.950],
+  ["M9", 142.844, 14.950], ["M9", 142.844, 18.950], ["M9", 142.844, 22.950], ["M9", 142.844, 26.950], ["M9", 142.844, 30.950], ["M9", 147.844, 14.950], ["M9", 147.844, 18.950], ["M9", 147.844, 22.950], ["M9", 147.844, 26.950], ["M9", 147.844, 30.950],
+  ["M9", 142.844, 54.950], ["M9", 142.844, 58.950], ["M9", 142.844, 62.950], ["M9", 142.844, 66.950], ["M9", 142.844, 70.950], ["M9", 147.844, 54.950], ["M9", 147.844, 58.950], ["M9", 147.844, 62.950], ["M9", 147.844, 66.950], ["M9", 147.844, 70.950],
+  ["M9", 142.844, 94.950], ["M9", 142.844, 98.950], ["M9", 142.844, 102.950], ["M9", 142.844, 106.950], ["M9", 142.844, 110.950], ["M9", 147.844, 94.950], ["M9", 147.844, 98.950], ["M9", 147.844, 102.950], ["M9", 147.844, 106.950], ["M9", 147.844, 110.950],
+  ["M9", 142.844, 134.950], ["M9", 142.844, 138.950], ["M9", 142.844, 142.950], ["M9", 142.844, 146.950], ["M9", 142.844, 150.950], ["M9", 147.844, 134.950], ["M9", 147.844, 138.950], ["M9", 147.844, 142.950], ["M9", 147.844, 146.950], ["M9", 147.844, 150.950],
+  ["M9", 142.844, 174.950], ["M9", 142.844, 178.950], ["M9", 142.844, 182.950], ["M9", 142.844, 186.950], ["M9", 142.844, 190.950], ["M9", 147.844, 174.950], ["M9", 147.844, 178.950], ["M9", 147.844, 182.950], ["M9", 147.844, 186.950], ["M9", 147.844, 190.950],
+  ["M9", 142.844, 214.950], ["M9", 142.844, 218.950], ["M9", 142.844, 222.950], ["M9", 142.844, 226.950], ["M9", 142.844, 230.950], ["M9", 147.844, 214.950], ["M9", 147.844, 218.950], ["M9", 147.844, 222.950], ["M9", 147.844, 226.950], ["M9", 147.844, 230.950],
+  ["M9", 142.844, 254.950], ["M9", 142.844, 258.950], ["M9", 142.844, 262.950], ["M9", 142.844, 266.950], ["M9", 142.844, 270.950], ["M9", 147.844, 254.950], ["M9", 147.844, 258.950], ["M9", 147.844, 262.950], ["M9", 147.844, 266.950], ["M9", 147.844, 270.950],
+  ["M9", 142.844, 294.950], ["M9", 142.844, 298.950], ["M9", 142.844, 302.950], ["M9", 142.844, 306.950], ["M9", 142.844, 310.950], ["M9", 147.844, 294.950], ["M9", 147.844, 298.950], ["M9", 147.844, 302.950], ["M9", 147.844, 306.950], ["M9", 147.844, 310.950],
+  ["M9", 182.844, 14.950], ["M9", 182.844, 18.950], ["M9", 182.844, 22.950], ["M9", 182.844, 26.950], ["M9", 182.844, 30.950], ["M9", 187.844, 14.950], ["M9", 187.844, 18.950], ["M9", 187.844, 22.950], ["M9", 187.844, 26.950], ["M9", 187.844, 30.950],
+  ["M9", 182.844, 54.950], ["M9", 182.844, 58.950], ["M9", 182.844, 62.950], ["M9", 182.844, 66.950], ["M9", 182.844, 70.950], ["M9", 187.844, 54.950], ["M9", 187.844, 58.950], ["M9", 187.844, 62.950], ["M9", 187.844, 66.950], ["M9", 187.844, 70.950],
+  ["M9", 182.844, 94.950], ["M9", 182.844, 98.950], ["M9", 182.844, 102.950], ["M9", 182.844, 106.950], ["M9", 182.844, 110.950], ["M9", 187.844, 94.950], ["M9", 187.844, 98.950], ["M9", 187.844, 102.950], ["M9", 187.844, 106.950], ["M9", 187.844, 110.950],
+  ["M9", 182.844, 134.950], ["M9", 182.844, 138.950], ["M9", 182.844, 142.950], ["M9", 182.844, 146.950], ["M9", 182.844, 150.950], ["M9", 187.844, 134.950], ["M9", 187.844, 138.950], ["M9", 187.844, 142.950], ["M9", 187.844, 146.950], ["M9", 187.844, 150.950],
+  ["M9", 182.844, 174.950], ["M9", 182.844, 178.950], ["M9", 182.844, 182.950], ["M9", 182.844, 186.950], ["M9", 182.844, 190.950], ["M9", 187.844, 174.950], ["M9", 187.844, 178.950], ["M9", 187.844, 182.950], ["M9", 187.844, 186.950], ["M9", 187.844, 190.950],
+  ["M9", 182.844, 214.950], ["M9", 182.844, 218.950], ["M9", 182.844, 222.950], ["M9", 182.844, 226.950], ["M9", 182.844, 230.950], ["M9", 187.844, 214.950], ["M9", 187.844, 218.950], ["M9", 187.844, 222.950], ["M9", 187.844, 226.950], ["M9", 187.844, 230.950],
+  ["M9", 182.844, 254.950], ["M9", 182.844, 258.950], ["M9", 182.844, 262.950], ["M9", 182.844, 266.950], ["M9", 182.844, 270.950], ["M9", 187.844, 254.950], ["M9", 187.844, 258.950], ["M9", 187.844, 262.950], ["M9", 187.844, 266.950], ["M9", 187.844, 270.950],
+  ["M9", 182.844, 294.950], ["M9", 182.844, 298.950], ["M9", 182.844, 302.950], ["M9", 182.844, 306.950], ["M9", 182.844, 310.950], ["M9", 187.844, 294.950], ["M9", 187.844, 298.950], ["M9", 187.844, 302.950], ["M9", 187.844, 306.950], ["M9", 187.844, 310.950],
+  ["M9", 222.844, 14.950], ["M9", 222.844, 18.950], ["M9", 222.844, 22.950], ["M9", 222.844, 26.950], ["M9", 222.844, 30.950], ["M9", 227.844, 14.950], ["M9", 227.844, 18.950], ["M9", 227.844, 22.950], ["M9", 227.844, 26.950], ["M9", 227.844, 30.950],
+  ["M9", 222.844, 54.950], ["M9", 222.844, 58.950], ["M9", 222.844, 62.950], ["M9", 222.844, 66.950], ["M9", 222.844, 70.950], ["M9", 227.844, 54.950], ["M9", 227.844, 58.950], ["M9", 227.844, 62.950], ["M9", 227.844, 66.950], ["M9", 227.844, 70.950],
+  ["M9", 222.844, 94.950], ["M9", 222.844, 98.950], ["M9", 222.844, 102.950], ["M9", 222.844, 106.950], ["M9", 222.844, 110.950], ["M9", 227.844, 94.950], ["M9", 227.844, 98.950], ["M9", 227.844, 102.950], ["M9", 227.844, 106.950], ["M9", 227.844, 110.950],
+  ["M9", 222.844, 134.950], ["M9", 222.844, 138.950], ["M9", 222.844, 142.950], ["M9", 222.844, 146.950], ["M9", 222.844, 150.950], ["M9", 227.844, 134.950], ["M9", 227.844, 138.950], ["M9", 227.844, 142.950], ["M9", 227.844, 146.950], ["M9", 227.844, 150.950],
+  ["M9", 222.844, 174.950], ["M9", 222.844, 178.950], ["M9", 222.844, 182.950], ["M9", 222.844, 186.950], ["M9", 222.844, 190.950], ["M9", 227.844, 174.950], ["M9", 227.844, 178.950], ["M9", 227.844, 182.950], ["M9", 227.844, 186.950], ["M9", 227.844, 190.950],
+  ["M9", 222.844, 214.950], ["M9", 222.844, 218.950], ["M9", 222.844, 222.950], ["M9", 222.844, 226.950], ["M9", 222.844, 230.950], ["M9", 227.844, 214.950], ["M9", 227.844, 218.950], ["M9", 227.844, 222.950], ["M9", 227.844, 226.950], ["M9", 227.844, 230.950],
+  ["M9", 222.844, 254.950], ["M9", 222.844, 258.950], ["M9", 222.844, 262.950], ["M9", 222.844, 266.950], ["M9", 222.844, 270.950], ["M9", 227.844, 254.950], ["M9", 227.844, 258.950], ["M9", 227.844, 262.950], ["M9", 227.844, 266.950], ["M9", 227.844, 270.950],
+  ["M9", 222.844, 294.950], ["M9", 222.844, 298.950], ["M9", 222.844, 302.950], ["M9", 222.844, 306.950], ["M9", 222.844, 310.950], ["M9", 227.844, 294.950], ["M9", 227.844, 298.950], ["M9", 227.844, 302.950], ["M9", 227.844, 306.950], ["M9", 227.844, 310.950],
 ]

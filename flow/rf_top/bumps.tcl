@@ -14,7 +14,8 @@ set plan [plan::geometry]
 set sites [plan::bumps $plan]
 
 # A bump's pad is taken as 16 um across, as usual at a 40-um pitch, so it
-# lands on the M9 strap under it over 16 um: five feed points 4 um apart.
+# lands on both M9 bars under it over 16 um: five feed points 4 um apart on
+# each bar.
 set lines {}
 foreach net {VDD VSS} {
   lappend lines "sources.$net = \["
@@ -22,8 +23,11 @@ foreach net {VDD VSS} {
     lassign $site site_net x y
     if {$site_net ne $net} continue
     set points {}
-    foreach offset {-8 -4 0 4 8} {
-      lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+    foreach side {-1 1} {
+      set bar_x [expr {$x + $side * $plan::m9_bar_offset_um}]
+      foreach offset {-8 -4 0 4 8} {
+        lappend points [format {["M9", %.3f, %.3f]} $bar_x [expr {$y + $offset}]]
+      }
     }
     lappend lines "  [join $points {, }],"
   }

@@ -45,3 +45,54 @@ foreach region [list $south $north] {
     set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
   }
 }
+
+# The adjustment leaves the die's first column of gcells (x 0 to 0.57 um)
+# untouched, and in run 028 req_dst_reg[3] still ran 161 um on M5 there, in
+# the strip between the die edge and the west partitions. Obstructions on
+# M2 to M5 over that strip, above and below the band as above, keep signal
+# out of it in global and detailed routing alike.
+set west_edge [$die xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+  }
+}
+set tech [ord::get_db_tech]
+set margin_dbu [expr {int(round($margin * $dbu))}]
+foreach span [list [list [$die yMin] [expr {$south_edge - $margin_dbu}]] \
+                   [list [expr {$north_edge + $margin_dbu}] [$die yMax]]] {
+  lassign $span low high
+  foreach layer {M2 M3 M4 M5} {
+    set layer_db [$tech findLayer $layer]
+    # On M5 the obstructions leave the supply strap in the strip uncovered,
+    # with a minimum spacing either side.
+    set spans [list [list [$die xMin] $west_edge]]
+    if {$layer eq "M5"} {
+      set spacing [$layer_db getSpacing]
+      set straps {}
+      foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+          foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer_db} continue
+            if {[$box xMax] > $west_edge || [$box yMax] < $low || [$box yMin] > $high} continue
+            lappend straps [list [$box xMin] [$box xMax]]
+          }
+        }
+      }
+      set spans {}
+      set from [$die xMin]
+      foreach strap [lsort -integer -index 0 -unique $straps] {
+        lappend spans [list $from [expr {[lindex $strap 0] - $spacing}]]
+        set from [expr {max($from, [lindex $strap 1] + $spacing)}]
+      }
+      lappend spans [list $from $west_edge]
+    }
+    foreach x_span $spans {
+      lassign $x_span x_low x_high
+      if {$x_high > $x_low} {
+        odb::dbObstruction_create $block $layer_db $x_low $low $x_high $high
+      }
+    }
+  }
+}
+utl::info FLW 984 "grt_layers: M2 to M5 obstructed west of [expr {$west_edge / double($dbu)}] um above and below the band"

@@ -34,10 +34,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   odb::dbObstruction_create [ord::get_db_block] $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# M9 straps lie under the bump columns: 1.6 um wide, VDD and VSS 20 um apart,
-# so each net repeats every 40 um. M8 crosses the whole die at 1.6 um, one
-# strap of each net every 10.8 um, which puts 14 or 15 straps of each net
-# over a 155.5-um partition and two across the band.
+# M9 lies under the bump columns, VDD and VSS 20 um apart, so each net
+# repeats every 40 um: two bars of 2.0 um (the deck's widest M9) a column,
+# 5.0 um apart centre to centre, both under the bump's 16-um pad. One
+# 1.6-um strap a column read 2.32% of drop on run 027's database with the
+# paired M8 straps below, two bars 1.95% (run 029's record); pdngen drops a
+# second bar 1.1 um from the first. M8 crosses the whole die in VDD and VSS
+# pairs (plan.tcl), which puts 16 or 17 pairs over a 155.5-um partition and
+# three across the band.
 #
 # Band rails on M1 and M2 climb to M5 straps, which pdngen leaves out over the
 # partitions (their abstracts block M1 to M5). The straps repeat every 4.32 um
@@ -57,8 +61,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset
   -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width $plan::m8_width_um -spacing $plan::m8_spacing_um \
   -pitch $plan::m8_pitch_um -offset $plan::m8_offset_um -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 \
-  -offset $first_column -starts_with POWER -extend_to_boundary
+foreach {net column_offset} [list VDD 0.0 VSS [expr {$plan::bump_pitch_um / 2.0}]] {
+  foreach side {-1 1} {
+    add_pdn_stripe -grid top -layer M9 -width $plan::m9_width_um -pitch $plan::bump_pitch_um \
+      -offset [expr {$first_column + $column_offset + $side * $plan::m9_bar_offset_um}] \
+      -nets $net -extend_to_boundary
+  }
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -25,16 +25,30 @@ namespace eval plan {
   variable halo_um        1.08
   variable master         rf_partition
 
-  # M8 supply straps across the die, as pdn.tcl draws them. pdngen centres
-  # the first VDD strap on the offset. At 2.0 um a VSS strap spanned the
-  # south row's pin edge (157.8 to 159.4 um against the edge at 157.95) and
-  # its via stack cost the router about 80 M6 spacing misses there (run
-  # 021). At 2.8 um the straps keep 0.65 um from the south pin edge and
-  # 0.75 um from the north one.
+  # M8 supply straps across the die, as pdn.tcl draws them: a VDD and a VSS
+  # strap side by side (1.6 um wide, 1.0 um apart, the spacing that the
+  # technology LEF asks between such wide straps), one pair every 9.276 um.
+  # pdngen centres the first VDD strap on the offset.
+  #
+  # The drop analysis gives a partition's whole current to the middle of
+  # each of its supply pins, 0.12-um M5 straps as tall as the partition
+  # (3.9 ohm/um), so the drop counted at a partition is mostly that of the
+  # strap between its middle and the nearest via stack. With one strap of
+  # each net every 10.8 um, those middles lay 1.7 to 3.7 um from a stack of
+  # their net, and the partitions read 3.23% on VDD and 3.11% on VSS (run
+  # 027). A pair centred on the middle line of both partition rows puts a
+  # stack of each net 1.3 um from it: the pitch divides the 185.52 um
+  # between the rows' middle lines 20 times, and the offset puts a pair's
+  # centre on the south row's. Regridding run 027's database so gave 2.32%
+  # and 2.22% (run 029's record).
+  #
+  # The pairs keep 1.45 um from the south pin edge (157.95 um) and 1.45 um
+  # from the north one (187.95 um), so that no via stack stands on a pin
+  # edge (run 021).
   variable m8_width_um    1.6
-  variable m8_spacing_um  3.8
-  variable m8_pitch_um    10.8
-  variable m8_offset_um   2.8
+  variable m8_spacing_um  1.0
+  variable m8_pitch_um    9.276
+  variable m8_offset_um   4.682
 
   # Instance, row and column. The north row stands upright with its pin edge
   # (south) on the band, and the south row is mirrored about the x axis (MX).
@@ -181,9 +195,16 @@ namespace eval plan {
   # The columns are centred on the die.
   variable bump_pitch_um 40.0
 
+  # M9 under each bump column: two bars, each this far from the column's
+  # centre line (pdn.tcl), and the bump's feed points on both (bumps.tcl)
+  variable m9_width_um      2.0
+  variable m9_bar_offset_um 2.5
+
   # Returns {net x y} in um for every bump, and sets column to {net x} pairs.
   proc bumps {plan {columns_var ""}} {
     variable bump_pitch_um
+    variable m9_width_um
+    variable m9_bar_offset_um
     if {$columns_var ne ""} { upvar $columns_var columns }
     lassign [dict get $plan die] x0 y0 x1 y1
     lassign [dict get $plan band] band_x0 band_y0 band_x1 band_y1
@@ -191,7 +212,7 @@ namespace eval plan {
     set height [microns $y1]
     set centre [expr {([microns $band_y0] + [microns $band_y1]) / 2.0}]
     set half [expr {$bump_pitch_um / 2.0}]
-    set strap 1.6
+    set strap [expr {2 * $m9_bar_offset_um + $m9_width_um}]
 
     set column_count [expr {int(floor(($width - $strap) / $half)) + 1}]
     set first_x [expr {($width - ($column_count - 1) * $half) / 2.0}]
