@@ -78,9 +78,10 @@ top-route: top-grt
 	$(call top_stage,$(DONT_USE),route,route)
 
 # As in the partition, the final stage swaps threshold voltage where
-# extraction of the routed database shows setup or slew misses.
+# extraction of the routed database shows setup or slew misses, and then
+# repairs what is left with incremental routing (flow/rf_top/final_eco.tcl).
 top-final: top-route
-	$(call top_stage,$(DONT_USE),finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/common/eco_vt_swap.tcl,final)
+	$(call top_stage,$(DONT_USE),finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/rf_top/final_eco.tcl,final)
 
 # ----------------------------------------------------------------------------
 # Checks

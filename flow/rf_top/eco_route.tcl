@@ -1,0 +1,88 @@
+# ============================================================================
+# eco_route.tcl   repair and incremental routing on the routed top
+# ============================================================================
+# Sourced by final_eco.tcl after the threshold-voltage swap, in the final
+# stage's session, with each corner's extracted SPEF loaded. What the swap
+# left (setup misses and slew over the Liberty's limit, both after
+# extraction) is repaired by sizing and buffering, the new and changed
+# cells are legalised, the wires of every net whose pins changed or moved
+# are removed, and those nets are routed again, globally and in detail,
+# while every other wire stays. The final stage then writes the database,
+# netlist and GDS of the result.
+set block [ord::get_db_block]
+
+proc eco_route_state {block} {
+    # Each signal net's pins, with their cells' masters and places
+    set state [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set state [$net getName] [lsort $pins]
+    }
+    return $state
+}
+
+set setup_before [worst_slack -max]
+set hold_before  [worst_slack -min]
+set slew_before  [sta::max_slew_violation_count]
+if {$setup_before >= 0 && $slew_before == 0} {
+    utl::info FLW 975 "eco_route: no setup or slew miss left, nothing to repair"
+    return
+}
+utl::info FLW 976 [format "eco_route: setup %.2f ps, hold %.2f ps, %d slew violations before" \
+    $setup_before $hold_before $slew_before]
+
+set before [eco_route_state $block]
+remove_fillers
+global_route -start_incremental
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 5
+}
+detailed_placement
+check_placement
+
+# Nets whose pins, or their cells, changed lose their wires
+set after [eco_route_state $block]
+set dirty 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr dirty
+}
+utl::info FLW 977 "eco_route: $dirty nets to route again"
+global_route -end_incremental
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1]
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+    lappend arguments -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+    lappend arguments -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+detailed_route {*}$arguments
+set markers [detailed_route_num_drvs]
+if {$markers > 0} {
+    utl::error FLW 978 "eco_route: $markers violations left after detailed routing"
+}
+if {![design_is_routed]} {
+    utl::error FLW 979 "eco_route: nets left unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+utl::info FLW 980 "eco_route: routed again without violations; the final report extracts the result"
