@@ -27,11 +27,32 @@ proc eco_route_state {block} {
     return $state
 }
 
+# Input ports that meet logic with no buffer (or hold buffer) between: the
+# top's scan inputs are stitched after the ports were buffered, and
+# scan_in[25] and [26] met scan flops directly (run 029)
+proc eco_route_unbuffered {block} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match BUF* $master] && ![string match HB* $master]} {
+                lappend ports $bterm
+                break
+            }
+        }
+    }
+    return $ports
+}
+
 set setup_before [worst_slack -max]
 set hold_before  [worst_slack -min]
 set slew_before  [sta::max_slew_violation_count]
-if {$setup_before >= 0 && $slew_before == 0} {
-    utl::info FLW 975 "eco_route: no setup or slew miss left, nothing to repair"
+set unbuffered [eco_route_unbuffered $block]
+if {$setup_before >= 0 && $slew_before == 0 && ![llength $unbuffered]} {
+    utl::info FLW 975 "eco_route: no setup or slew miss and no unbuffered input left, nothing to repair"
     return
 }
 utl::info FLW 976 [format "eco_route: setup %.2f ps, hold %.2f ps, %d slew violations before" \
@@ -40,6 +61,24 @@ utl::info FLW 976 [format "eco_route: setup %.2f ps, hold %.2f ps, %d slew viola
 set before [eco_route_state $block]
 remove_fillers
 global_route -start_incremental
+
+# A buffer for each unbuffered input, at its first load; legalised below
+foreach bterm $unbuffered {
+    set net   [$bterm getNet]
+    set name  "port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+    set first [[lindex [$net getITerms] 0] getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation {*}[$first getLocation]
+    $buffer setPlacementStatus PLACED
+}
+utl::info FLW 974 "eco_route: [llength $unbuffered] unbuffered inputs buffered: [lmap b $unbuffered {$b getName}]"
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
