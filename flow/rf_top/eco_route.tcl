@@ -59,6 +59,18 @@ utl::info FLW 976 [format "eco_route: setup %.2f ps, hold %.2f ps, %d slew viola
     $setup_before $hold_before $slew_before]
 
 set before [eco_route_state $block]
+# The filler masters in use, for filling again after the repair (the final
+# stage's environment no longer names them)
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        lappend fillers [[$inst getMaster] getName]
+    }
+}
+set fillers [lsort -unique $fillers]
+if {![llength $fillers]} {
+    utl::error FLW 981 "eco_route: no filler cells in the routed database"
+}
 remove_fillers
 global_route -start_incremental
 
@@ -121,7 +133,7 @@ if {$markers > 0} {
 if {![design_is_routed]} {
     utl::error FLW 979 "eco_route: nets left unrouted"
 }
-filler_placement $::env(FILL_CELLS)
+filler_placement $fillers
 global_connect
 check_placement
 utl::info FLW 980 "eco_route: routed again without violations; the final report extracts the result"
