@@ -42,6 +42,9 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 026   rf_top       sign-off run     -7.4      -19.3     +7.0      0         0     1,727
 027   rf_top       sign-off checks  -31.9     -112.7    +3.4      0         0     --
 028   rf_top       global route     +0.3      0         +10.0     0         --    --
+029   rf_top       sign-off checks  -64.3     -343.5    +2.9      0         0     --
+030   rf_top       detailed route   +0.1      0         +10.0     0         --    --
+031   rf_top       final (ECO)      --        --        --        --        0     --
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -70,4 +73,9 @@ had converged. Run 025 failed global routing with the overflow given. Run
 router's count; the sign-off deck found 865 markers in the supply grid.
 Run 027 gives the figures of ``signoff`` run on some of its checks (DRC
 and LVS not run), flat timing -53.9 ps. Run 028's slack is after the repair
-at global routing, and its hold after the tree.
+at global routing, and its hold after the tree. Run 029 gives the figures
+of ``signoff`` run on some of its checks, before the ECO; hold at SS
+missed by 4.8 ps there (``scan_in[25]``). Run 030 was stopped in the first pass of detailed
+routing; its slack is after the repair at global routing, and its hold
+after the tree. Run 031 routed its ECO without violations and stopped before
+writing its results (record 031).
