@@ -82,7 +82,20 @@ of ``rf_top``:
   flag to one cycle. The debug logic samples it only in that cycle.
 
 Both would need a bench of the partition alone, which the project does not
-have. The bench does not test a clear operation that is in flight when the
+have.
+
+The top's whole sign-off run 032 drew a mutant of the top that survived
+(29 of 30 caught, 20 of 20 in control logic): the enable of the debug
+read's parity-error register (``rtl/rf_debug.v`` line 249, ``state ==
+S_READ && settle == 2'd0``) stuck at 1 in the logic of
+``u_debug.read_parity_error``, so that the register follows the chosen
+word's parity flag in every cycle and not only in the read's capture cycle.
+The likely reason, reasoned from the RTL and not yet traced in the bench,
+is that no run changes that flag between a debug read's capture and the
+APB read of its result, so that the two behave alike at the ports. A run
+that injects a parity error into the word just read, after the capture and
+before the APB read, would tell them apart; it is not written yet, and the
+mutant stays a miss until it is. The bench does not test a clear operation that is in flight when the
 APB reset arrives.
 
 5 Protocol models

@@ -51,6 +51,62 @@ routed database before it removes them.
 =========
 
 Run 032 added the port buffers (``scan_in[25]``, ``scan_in[26]`` and
-``test_mode``) and took 111 nets to route again; its first pass of
-detailed routing left 987 violations. It was still routing when this
-record was written.
+``test_mode``); the repair then did as in run 031 (42 buffers in 31 nets
+for slew, 12 cells resized for setup, 7 hold buffers), and 111 nets were
+routed again. Detailed routing took six passes (987, 85, 67, 1, 1, 0
+violations), 37 min for the first, and the stage wrote its results. The
+flow's own extraction of the result (``6_finish.rpt``) against run 029's:
+
+=================================== =============== ===============
+Figure                              Run 029         Run 032
+=================================== =============== ===============
+Setup WNS at SS (ps), TNS           -67.10, -387.4  -129.30,
+                                                    -1,083.4
+Hold at FF (ps)                     -2.17           +5.76
+Slew violations                     28              3
+Unbuffered inputs                   2               0
+=================================== =============== ===============
+
+The repair mended slew, hold and the unbuffered inputs, and made setup
+worse. On the worst path (``res_index[1]`` into partition 5, as in run 029)
+it took the AND gate that global placement had left far west to a size
+larger and swapped its inputs, and the wire from the port's buffer to it,
+routed again, now takes 119.4 ps instead of 80.6 ps, at 357 ps of slew.
+The repair had timed the nets that it touched on wire-load estimates
+(``EST-0027``: no estimated parasitics), and its own figure after the
+setup repair was +5.75 ps. Two changes follow: estimate the touched nets
+from the incremental global route before the timing repair, and, in the
+flow itself, move the first gate after each east input's buffer beside it
+(``port_buffers.tcl`` moves only the cells that drive a partition pin).
+Neither has run.
+
+4 Sign-off of Run 032
+=====================
+
+``signoff run signoff/rf_top.toml --record`` ran whole on run 032's final
+database (about 26 min; DRC 1,458 s) and ended with SIGNOFF OPEN: 27 checks
+passed, ``slack`` and ``electrical`` stayed open under their pending rows,
+and ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` (figures
+written, not compared) were not applicable.
+
+=================================== =============== ===============
+Figure                              Run 029         Run 032
+=================================== =============== ===============
+Setup at SS, partition views (ps),  -64.3, 15,      -126.6, 22,
+endpoints, TNS (ps)                 -343.5          -1,023.0
+Setup at TT, FF (ps)                +86.9, +170.3   +24.4, +106.2
+Hold at SS, FF (ps)                 -4.8, +2.9      +26.5, +8.4
+Pins over the slew limit at SS, FF  12, 16          3, 17
+Unbuffered inputs                   2               0
+Static drop VDD, VSS (%)            1.89, 1.87      1.893, 1.866
+DRC (judged rules), LVS             0, pass         0, pass
+Power on the workload (mW)          159.86          159.87
+Mutants caught (all, control)       --              29 of 30, 20
+                                                    of 20
+=================================== =============== ===============
+
+The slew misses left are the input of the worst path's AND gate (365 ps),
+the clock root's input (357 ps, 197 um of wire from the clk pin on the
+port's BUFx2) and, at FF, the scan enables of the frame's copy registers
+(337 ps). One drawn mutant of the top survived; ``doc/verification.rst``
+lists it.

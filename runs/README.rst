@@ -42,9 +42,10 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 026   rf_top       sign-off run     -7.4      -19.3     +7.0      0         0     1,727
 027   rf_top       sign-off checks  -31.9     -112.7    +3.4      0         0     --
 028   rf_top       global route     +0.3      0         +10.0     0         --    --
-029   rf_top       sign-off checks  -64.3     -343.5    +2.9      0         0     --
+029   rf_top       sign-off checks  -64.3     -343.5    +2.9      0         0     1,921
 030   rf_top       detailed route   +0.1      0         +10.0     0         --    --
 031   rf_top       final (ECO)      --        --        --        --        0     --
+032   rf_top       sign-off run     -126.6    -1,023.0  +8.4      0         0     1,926
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -78,4 +79,6 @@ of ``signoff`` run on some of its checks, before the ECO; hold at SS
 missed by 4.8 ps there (``scan_in[25]``). Run 030 was stopped in the first pass of detailed
 routing; its slack is after the repair at global routing, and its hold
 after the tree. Run 031 routed its ECO without violations and stopped before
-writing its results (record 031).
+writing its results (record 031). Run 032 gives ``signoff``'s figures of its whole
+run after the ECO; the DRC column there is the router's count after the
+ECO, and the deck found nothing in the judged rules.
