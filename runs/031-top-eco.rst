@@ -110,3 +110,14 @@ the clock root's input (357 ps, 197 um of wire from the clk pin on the
 port's BUFx2) and, at FF, the scan enables of the frame's copy registers
 (337 ps). One drawn mutant of the top survived; ``doc/verification.rst``
 lists it.
+
+The project's checks then ran on run 032's final netlists (``make
+check-all``): scan (27 chains, 29,212 flops), four-state reset and usage
+(SLVT 1.6% of the block's cells, channels 8.80 and 9.23 um with no cell)
+pass. Flat timing fails at -154.9 ps at SS in func (TNS -1,653.6 ps; hold
++5.6 ps at FF, shift +1,025.0 and +8.4 ps), 28 ps worse than at the views.
+The clock check fails on the shares alone: through the hierarchy the
+insertion is 591.0 ps and the skew 84.9 ps, within 595 and 100 ps (run 027:
+596.1 ps), while the partition clock pins arrive at 254.2 to 264.6 ps
+against a share of 250 ps and the partition's own tree keeps 326.4 ps and
+74.5 ps against 300 and 50.
