@@ -37,13 +37,22 @@ debug           debug reads of every word and writes, parity injection per
                 partition, clear, refused operations, order among traffic
 core_reset      core reset alone in mid-traffic and in each phase of a debug
                 access, results during the row clear, a full fill before
-                the reset, the first access after the clear
+                the reset, the first access after the clear, and the
+                read_reset sweep at its end
 apb_reset       APB reset alone in mid-traffic and during a debug access,
                 error registers kept, an access in the first cycle after
 hold            reads held by the stall, results in held cycles, exact
                 overflow shapes
 random (3)      constrained-random mix of all of the above, seeds 1 to 3
+read_reset      debug reads of rows with injected parity, with a core reset
+                at ten points from one cycle before the end of the read's
+                stall to eight cycles after it
 =============== ============================================================
+
+The bench check of the sign-off allows twelve runs, and the list holds
+twelve. The read_reset sweep therefore runs at the end of the core_reset run
+and is not listed as a run of its own. It can still be started alone with
+``+test=read_reset``.
 
 2 Results
 =========
@@ -85,18 +94,45 @@ Both would need a bench of the partition alone, which the project does not
 have.
 
 The top's whole sign-off run 032 drew a mutant of the top that survived
-(29 of 30 caught, 20 of 20 in control logic): the enable of the debug
-read's parity-error register (``rtl/rf_debug.v`` line 249, ``state ==
-S_READ && settle == 2'd0``) stuck at 1 in the logic of
+(29 of 30 caught, 20 of 20 in control logic). The enable of the debug read's
+parity-error register (``rtl/rf_debug.v`` line 249, ``state == S_READ &&
+settle == 2'd0``) is stuck at 1 in the logic of
 ``u_debug.read_parity_error``, so that the register follows the chosen
-word's parity flag in every cycle and not only in the read's capture cycle.
-The likely reason, reasoned from the RTL and not yet traced in the bench,
-is that no run changes that flag between a debug read's capture and the
-APB read of its result, so that the two behave alike at the ports. A run
-that injects a parity error into the word just read, after the capture and
-before the APB read, would tell them apart; it is not written yet, and the
-mutant stays a miss until it is. The bench does not test a clear operation that is in flight when the
-APB reset arrives.
+partition's ``debug_parity_error`` in every cycle and not only in the read's
+capture cycle.
+
+The mutation was made by hand in a copy of the RTL, with the read data
+register left on its enable, and all twelve runs were simulated on it with
+Verilator. A probe outside the bench compared the register with the value of
+the capture cycle and listed every load of ``RF_DEBUG_RSTATUS``. The register
+differed in the debug, core_reset and apb_reset runs, but only from the
+moment the APB side loaded the fields of the next access until that access's
+capture. ``RF_DEBUG_RSTATUS`` loads only when a read's acknowledge is seen,
+which is after that read's capture, and every load in the twelve runs matched
+the RTL's. A result written to the row or a change of ``RF_INJECT`` after the
+capture cannot tell the two apart, because the partition holds its flag until
+its next debug read (specification, section 7.2). Between the capture and
+the APB side's sample of the acknowledge only a core reset changes the flag,
+which it clears. The rst_n sweep of the core_reset run places resets in that
+interval, but the rows it reads hold correct parity and it checks
+``RF_DEBUG_RDATA`` alone.
+
+The read_reset sweep reads rows written with injected parity and asserts
+``rst_n`` at ten points, from one cycle before the end of the read's stall
+to eight cycles after it. An
+access that the core had acknowledged must complete with its data (interface
+document, section 10), so ``RF_DEBUG_RSTATUS`` must read 1 after every read
+that completes without ``apb_pslverr``. In three of the ten accesses the reset
+acts in the core before the APB side samples the acknowledge. There the
+mutated register has already followed the cleared flag, and
+``RF_DEBUG_RSTATUS`` reads 0. In our own simulation of the hand-made mutant
+the read_reset and core_reset runs fail with three errors each, and both pass
+on the RTL. The sweep fails if fewer than two of its reads fall in that
+window. The sign-off's mutants check has not been run again since, so run
+032's count stands until it is.
+
+The bench does not test a clear operation that is in flight when the APB
+reset arrives.
 
 5 Protocol models
 ==================

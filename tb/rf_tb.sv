@@ -1837,6 +1837,7 @@ package rf_bench_pkg;
       for (int shape = 0; shape < 3; shape++)
         clear_breach(shape);
       debug_core_reset_sweep();
+      debug_read_reset_sweep();
     endtask
 
     // Results on the three buses during the row clear, which breaks the stall
@@ -2081,6 +2082,150 @@ package rf_bench_pkg;
         if (outcomes[0] == 0 || outcomes[2] + outcomes[3] == 0 || outcomes[4] == 0)
           fail("bench: the rst_n sweep missed a phase of the debug access");
       end
+    endtask
+
+    // A debug read of a row with wrong parity, with rst_n asserted a number
+    // of cycles after its APB transfer starts. The rules on pslverr are
+    // those of the rst_n sweep above. A read that completes without pslverr
+    // must return the word and the parity error as they were before the
+    // reset, in RF_DEBUG_RDATA and RF_DEBUG_RSTATUS alike.
+    //
+    // The acknowledge reaches the APB side through two synchronizer flops
+    // and the transfer completes an APB cycle after that. A read that
+    // completes more than three APB cycles and three core cycles after
+    // rst_n fell was therefore acknowledged before the reset and seen by the
+    // APB side only after the reset had acted in the core.
+    task read_under_core_reset(int offset, ref int outcomes [4]);
+      bit [31:0] rdata;
+      bit        err;
+      int        waits;
+      bit        aborted;
+      bit        taken;
+      bit        acknowledged;
+      bit        completed;
+      realtime   assert_time;
+      realtime   done_time;
+      bit [31:0] previous_data;
+      bit        previous_status;
+      bit [31:0] word_before;
+      bit [81:0] row_before;
+      bit        bad;
+      int        part;
+      int        word;
+      int        index;
+      string     name;
+
+      part  = offset % 6;
+      word  = offset % 3;
+      index = 128 + 4 * (40 + offset % 20) + offset % 4;
+      name  = $sformatf("debug read of injected row %02h at reset offset %0d", index, offset);
+
+      // row with wrong parity in every partition
+      settle(4);
+      run_script('{with_result('0, 0, index, rng.value())});
+      settle(6);
+      model.row_value(index, part, row_before, bad);
+      if (!bad)
+        fail($sformatf("bench: %s: the row holds correct parity", name));
+      word_before     = (word == 0) ? row_before[31:0] : (word == 1) ? row_before[63:32] : {14'd0, row_before[81:64]};
+      previous_data   = regs.rdata;
+      previous_status = regs.rstatus;
+
+      // transfer and reset
+      dbg_op       = OP_READ;
+      dbg_part     = part;
+      dbg_word     = word;
+      dbg_index    = index;
+      dbg_value    = '0;
+      dbg_assigned = 1'b0;
+      dbg_rise     = -1;
+      dbg_fall     = -1;
+      dbg_t0       = $realtime;
+      dbg_pending  = 1'b1;
+      completed    = 1'b0;
+      fork
+        begin
+          apb_transfer(1'b1, RF_DEBUG_CTRL, ctrl_word(OP_READ, part, word, index), 1'b0, rdata, err, waits, aborted);
+          done_time = $realtime;
+        end
+        begin
+          while (!apb_busy)
+            @(posedge pins.clk);
+          wait_cycles(offset);
+          #(period_ns * 0.17);
+          rst_n        = 1'b0;
+          assert_time  = $realtime;
+          dbg_pending  = 1'b0;
+          taken        = dbg_rise >= 0;
+          acknowledged = dbg_fall >= 0;
+          completed    = !apb_busy;
+          wait_cycles(4);
+          #(period_ns * 0.23);
+          rst_n = 1'b1;
+        end
+      join
+      wait_clear();
+
+      // outcome against what the core had done
+      if (aborted)
+        fail($sformatf("%s: transfer aborted", name));
+      else if (!taken && !err)
+        fail($sformatf("%s: rst_n came before the core took it, yet it completed without pslverr", name));
+      else if (acknowledged && err)
+        fail($sformatf("%s: its req_stall fell two edges before rst_n, yet it completed with pslverr", name));
+
+      if (err) begin
+        outcomes[0]++;
+        regs.refused();
+        apb_read(RF_DEBUG_RDATA, rdata);
+        regs.rdata = rdata;
+        apb_read(RF_DEBUG_RSTATUS, rdata);
+        regs.rstatus = rdata[0];
+        if ({regs.rdata, regs.rstatus} != {previous_data, previous_status}
+            && !(taken && {regs.rdata, regs.rstatus} == {word_before, bad}))
+          fail($sformatf("%s: pslverr, RF_DEBUG_RDATA %h and RF_DEBUG_RSTATUS %b are neither the earlier %h %b nor the row's %h %b",
+                         name, regs.rdata, regs.rstatus, previous_data, previous_status, word_before, bad));
+      end else begin
+        if (completed)
+          outcomes[3]++;
+        else if (done_time - assert_time > 30.0 + 3.0 * period_ns)
+          outcomes[2]++;
+        else
+          outcomes[1]++;
+        regs.operation(ctrl_word(OP_READ, part, word, index), word_before, bad);
+        check_register(RF_DEBUG_RDATA);
+        check_register(RF_DEBUG_RSTATUS);
+      end
+    endtask
+
+    // Sweep of rst_n from a cycle before the end of the debug read's stall
+    // to eight cycles after it, with injection on in every partition.
+    // Results are withheld while it is on, since a forwarded value carries
+    // no parity error.
+    task debug_read_reset_sweep();
+      int rise;
+      int fall;
+      int outcomes [4];
+
+      traffic_off();
+      set_frame(0, 96, 0, 0);
+      settle(10);
+      apb_write(RF_INJECT, 32'h3F);
+      apb_idle(2);
+      model.result_inject = 6'h3F;
+      debug_timing(OP_READ, 128 + 4 * 30 + 2, rise, fall);
+
+      outcomes = '{default: 0};
+      for (int offset = fall - 1; offset <= fall + 8; offset++)
+        read_under_core_reset(offset, outcomes);
+
+      apb_write(RF_INJECT, 32'h0);
+      apb_idle(2);
+      model.result_inject = '0;
+      $display("debug read of an injected row under rst_n: %0d failed, %0d completed, %0d completed after the reset acted in the core, %0d completed before rst_n",
+               outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+      if (outcomes[2] < 2)
+        fail("bench: fewer than two debug reads completed after the reset acted in the core");
     endtask
 
     task apb_reset_pulse(int cycles);
@@ -2592,6 +2737,7 @@ package rf_bench_pkg;
         "loop":       test_loop();
         "debug":      test_debug();
         "core_reset": test_core_reset();
+        "read_reset": debug_read_reset_sweep();
         "apb_reset":  test_apb_reset();
         "hold":       test_hold();
         "random":     test_random();
