@@ -111,7 +111,7 @@ capture. ``RF_DEBUG_RSTATUS`` loads only when a read's acknowledge is seen,
 which is after that read's capture, and every load in the twelve runs matched
 the RTL's. A result written to the row or a change of ``RF_INJECT`` after the
 capture cannot tell the two apart, because the partition holds its flag until
-its next debug read (specification, section 7.2). Between the capture and
+its next debug read (Dugite-RF Design Specification, section 7.2). Between the capture and
 the APB side's sample of the acknowledge only a core reset changes the flag,
 which it clears. The rst_n sweep of the core_reset run places resets in that
 interval, but the rows it reads hold correct parity and it checks
@@ -120,12 +120,12 @@ interval, but the rows it reads hold correct parity and it checks
 The read_reset sweep reads rows written with injected parity and asserts
 ``rst_n`` at ten points, from one cycle before the end of the read's stall
 to eight cycles after it. An
-access that the core had acknowledged must complete with its data (interface
-document, section 10), so ``RF_DEBUG_RSTATUS`` must read 1 after every read
+access that the core had acknowledged must complete with its data (Dugite-RF
+Interface, section 10), so ``RF_DEBUG_RSTATUS`` must read 1 after every read
 that completes without ``apb_pslverr``. In three of the ten accesses the reset
 acts in the core before the APB side samples the acknowledge. There the
 mutated register has already followed the cleared flag, and
-``RF_DEBUG_RSTATUS`` reads 0. In our own simulation of the hand-made mutant
+``RF_DEBUG_RSTATUS`` reads 0. In a simulation of the hand-made mutant
 the read_reset and core_reset runs fail with three errors each, and both pass
 on the RTL. The sweep fails if fewer than two of its reads fall in that
 window. The sign-off's mutants check has not been run again since, so run
