@@ -128,8 +128,15 @@ mutated register has already followed the cleared flag, and
 ``RF_DEBUG_RSTATUS`` reads 0. In a simulation of the hand-made mutant
 the read_reset and core_reset runs fail with three errors each, and both pass
 on the RTL. The sweep fails if fewer than two of its reads fall in that
-window. The sign-off's mutants check has not been run again since, so run
-032's count stands until it is.
+window.
+
+``signoff run --only bench,mutants,coverage`` then ran on the top at commit
+6d0d290, with the new sweep. The bench passed in all twelve runs on the RTL,
+coverage stayed at 98.0% of lines and 97.4% of branches, and the
+mutants check caught 30 of 30 and 20 of 20. Its draw, which follows the
+bench's sources, differs from run 032's in one mutant and no longer holds
+the line-249 mutant, so that mutant is caught only in the simulation of the
+hand-made copy above, not yet by a draw of the sign-off.
 
 The bench does not test a clear operation that is in flight when the APB
 reset arrives.
