@@ -102,6 +102,13 @@ export PRE_RESIZE_TCL         = $(TOP_FLOW)/port_buffers.tcl
 # 360 ps, and the buffers that repair hung on the wire over the partitions
 # were legalised back into the band.
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx6f_ASAP7_75t_L
+
+# Repair before routing works on estimated wires, and the routed slews came
+# out higher: in run 032 the scan enable of the frame's copy registers
+# reached 308 ps at SS and 337 ps at FF (the fast Liberty's pin capacitance
+# is a fifth higher), against the Liberty's 320, and a partition pin 82 ps
+# against its 80. Repair aims 20% under the limit.
+export SLEW_MARGIN            = 20
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/supplies.tcl
 
 # ----------------------------------------------------------------------------

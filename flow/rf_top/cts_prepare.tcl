@@ -61,6 +61,36 @@ set x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x] - [$master getWidth] 
 set y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
 $root setLocation $x $y
 $root setPlacementStatus PLACED
+
+# ----------------------------------------------------------------------------
+# Input buffer under the pin
+# ----------------------------------------------------------------------------
+
+# Driven by the port's BUFx2, the 197 um of wire from the pin to the root
+# (37 fF) left 308 ps of slew at the port and 357 ps at the root's input at
+# SS, against 320 (run 032). A BUFx12 in the band's north row under the pin
+# takes the port with the 158 um that cross the partition row (at three
+# times the minimum spacing on M6 and M7, grt_layers.tcl) and drives the
+# rest of the trunk to the root.
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set band_top 0
+foreach row [$block getRows] {
+    set band_top [expr {max($band_top, [[$row getBBox] yMax])}]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set input     [odb::dbInst_create $block $master clock_input_buffer]
+set input_net [odb::dbNet_create $block clock_input]
+$input_net setSigType CLOCK
+[$root findITerm A] disconnect
+[$input findITerm A] connect $clock_net
+[$input findITerm Y] connect $input_net
+[$root findITerm A] connect $input_net
+$input setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}] \
+    [expr {$band_top - $row_height}]
+$input setPlacementStatus PLACED
+
 detailed_placement
 lassign [$root getLocation] x y
 utl::info FLW 994 "clock root buffer at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+lassign [$input getLocation] x y
+utl::info FLW 996 "clock input buffer at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"

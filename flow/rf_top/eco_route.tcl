@@ -94,8 +94,17 @@ utl::info FLW 974 "eco_route: [llength $unbuffered] unbuffered inputs buffered: 
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5 -skip_last_gasp
+# The nets that the repair touches have no parasitics until they are routed
+# and extracted again (EST-0027), so the repair times them on their pins
+# alone. In run 032 the setup repair so resized the worst path's AND2,
+# swapped its pins and rebuffered round it, and its own estimate (+5.75 ps)
+# came out as -129.3 ps once the rerouted wire was extracted. Setup is
+# repaired here by sizing alone, which keeps each net's topology and most
+# of its wire, and slew 20% under the limit: the scan enable nets that
+# repair had left at 308 ps at SS were 337 ps at FF (run 032).
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal
 if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin 5
 }

@@ -96,3 +96,18 @@ foreach span [list [list [$die yMin] [expr {$south_edge - $margin_dbu}]] \
   }
 }
 utl::info FLW 984 "grt_layers: M2 to M5 obstructed west of [expr {$west_edge / double($dbu)}] um above and below the band"
+
+# ----------------------------------------------------------------------------
+# Clock port net
+# ----------------------------------------------------------------------------
+# The clock port's net runs 158 um over the north partition row, from the
+# pin to the clock input buffer (cts_prepare.tcl), driven by the port's
+# BUFx2; its slew comes mostly from its capacitance (37 fF for 197 um at
+# the minimum spacing, run 032). Three times the minimum spacing on M6 and
+# M7, where the top owns the tracks over the partitions, leaves a free
+# track either side. Run 030 gave every north and south port net that rule
+# on M2 to M7, and its detailed route crawled in the band; here it is the
+# one net, and only over the partitions.
+create_ndr -name clock_port_spaced -spacing {M6:3* M7:3*}
+assign_ndr -ndr clock_port_spaced -net [[[$block findBTerm clk] getNet] getName]
+utl::info FLW 985 "grt_layers: clock port net [[[$block findBTerm clk] getNet] getName] at three times the minimum spacing on M6 and M7"

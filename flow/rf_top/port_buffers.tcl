@@ -9,6 +9,15 @@
 # nearest the pin, and missed by 281 ps at global route (run 016). Each such
 # buffer is moved to the band's east end at its pin's height, with the cells
 # between it and the partitions, and the band is legalised again.
+#
+# "Between" is the buffer's fanout cone up to three cells deep, where it
+# reaches a partition pin. Run 029 moved only the cells that drive a pin
+# directly: the bus-0 index bits pass an AND2 and an AO21 (the debug-write
+# select) before the partitions, and global placement had left both next to
+# the debug registers at the band's west end. res_index[1] then ran 172 um
+# west from its buffer (43 fF, 193 ps in the AND2) and back east to
+# partition 5, and missed by 64.3 ps at SS (run 029; 126.6 ps after run
+# 032's ECO).
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -25,6 +34,31 @@ foreach row [$block getRows] {
     set row_y_max [expr {max($row_y_max, [$box yMax])}]
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# The cells of the cone of inst's outputs, up to depth levels deep, that
+# lie on a path to a partition pin within it (inst itself not counted)
+proc partition_cone {inst depth} {
+    set cone {}
+    if {$depth <= 0} {
+        return $cone
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {$cell eq $inst || [[$cell getMaster] isBlock]} {
+                continue
+            }
+            set below [partition_cone $cell [expr {$depth - 1}]]
+            if {[feeds_partition $cell] || [llength $below]} {
+                lappend cone $cell {*}$below
+            }
+        }
+    }
+    return [lsort -unique $cone]
+}
 
 proc feeds_partition {inst} {
     foreach iterm [$inst getITerms] {
@@ -63,18 +97,7 @@ foreach bterm [$block getBTerms] {
         if {[[$buffer getMaster] isBlock]} {
             continue
         }
-        set group [list $buffer]
-        foreach output [$buffer getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-                continue
-            }
-            foreach load [[$output getNet] getITerms] {
-                set cell [$load getInst]
-                if {$cell ne $buffer && ![[$cell getMaster] isBlock] && [feeds_partition $cell]} {
-                    lappend group $cell
-                }
-            }
-        }
+        set group [list $buffer {*}[partition_cone $buffer 3]]
         foreach cell $group {
             $cell setLocation [expr {$row_x_max - [[$cell getMaster] getWidth] - $west}] $y
             incr moved
