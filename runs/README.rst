@@ -46,6 +46,8 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 030   rf_top       detailed route   +0.1      0         +10.0     0         --    --
 031   rf_top       final (ECO)      --        --        --        --        0     --
 032   rf_top       sign-off run     -126.6    -1,023.0  +8.4      0         0     1,926
+033   rf_top       sign-off run     -72.1     -612.5    +3.4      0         0     1,978
+033b  rf_top       final (ECO)      -64.9     -504.6    --        0         0     --
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -81,4 +83,7 @@ routing; its slack is after the repair at global routing, and its hold
 after the tree. Run 031 routed its ECO without violations and stopped before
 writing its results (record 031). Run 032 gives ``signoff``'s figures of its whole
 run after the ECO; the DRC column there is the router's count after the
-ECO, and the deck found nothing in the judged rules.
+ECO, and the deck found nothing in the judged rules. Run 033 gives
+``signoff``'s figures of its whole run; run 033b, the same flow without the
+clock input buffer in a second checkout, gives the flow's own extraction
+after its ECO, and was not signed off.
