@@ -94,14 +94,21 @@ utl::info FLW 974 "eco_route: [llength $unbuffered] unbuffered inputs buffered: 
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
-# The nets that the repair touches have no parasitics until they are routed
-# and extracted again (EST-0027), so the repair times them on their pins
-# alone. In run 032 the setup repair so resized the worst path's AND2,
-# swapped its pins and rebuffered round it, and its own estimate (+5.75 ps)
-# came out as -129.3 ps once the rerouted wire was extracted. Setup is
-# repaired here by sizing alone, which keeps each net's topology and most
-# of its wire, and slew 20% under the limit: the scan enable nets that
-# repair had left at 308 ps at SS were 337 ps at FF (run 032).
+# With the extracted SPEF alone, the nets that the repair touches or makes
+# have no parasitics (EST-0027) and are timed on their pins. Run 032's setup
+# repair so took its own +5.75 ps for -129.3 ps after extraction, and run
+# 033's slew repair hung BUFx2 cells on nets of 22 fF, which cost up to
+# 47 ps of wire each. Every net is first estimated from placement, and the
+# SPEF is then read again over them, so that the untouched nets keep their
+# extracted parasitics and the repair estimates each net that it changes.
+# Setup is repaired by sizing alone, which keeps each net's topology, and
+# slew 20% under the limit: the scan enables that repair had left at 308 ps
+# at SS were 337 ps at FF (run 032).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+}
+utl::info FLW 982 [format "eco_route: setup %.2f ps with the SPEF read over the estimates" [worst_slack -max]]
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal
