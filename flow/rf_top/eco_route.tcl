@@ -104,10 +104,22 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # Setup is repaired by sizing alone, which keeps each net's topology, and
 # slew 20% under the limit: the scan enables that repair had left at 308 ps
 # at SS were 337 ps at FF (run 032).
+# The swap's own SPEF is gone by now, and the swap changed no wire, so the
+# routed database is extracted again in a session of its own.
+set spef    $::env(RESULTS_DIR)/6_eco_route.spef
+set extract $::env(RESULTS_DIR)/6_eco_route_extract.tcl
+set handle [open $extract w]
+puts $handle "read_db $::env(RESULTS_DIR)/6_1_fill.odb"
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $handle "write_spef $spef"
+close $handle
+exec [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}] -no_init -exit $extract >@ stdout 2>@ stderr
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco.spef
+    read_spef -corner $corner $spef
 }
+file delete $spef $extract
 utl::info FLW 982 [format "eco_route: setup %.2f ps with the SPEF read over the estimates" [worst_slack -max]]
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
