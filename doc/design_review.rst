@@ -47,7 +47,7 @@ R6   IR share of 2.0% at the top missed with bump medium   0.5% per partition, 2
      feeds                                                 feeds under bumps at 40 um pitch        VDD, 0.233% VSS (run
                                                                                                    006, pass); top ``ir``:
                                                                                                    1.893% VDD, 1.866% VSS
-                                                                                                   (run 032, pass)
+                                                                                                   (run 033, pass)
 R7   Rows never written report parity errors      medium   every bank writes zero with parity      bench run ``core_reset``;
      after power-up                                        into its 64 rows after ``rst_n``        four-state reset
                                                                                                    simulation

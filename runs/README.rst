@@ -48,6 +48,7 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 032   rf_top       sign-off run     -126.6    -1,023.0  +8.4      0         0     1,926
 033   rf_top       sign-off run     -72.1     -612.5    +3.4      0         0     1,978
 033b  rf_top       final (ECO)      -64.9     -504.6    --        0         0     --
+034   rf_top       sign-off run     -33.4     -122.4    +7.2      0         0     1,983
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -86,4 +87,6 @@ run after the ECO; the DRC column there is the router's count after the
 ECO, and the deck found nothing in the judged rules. Run 033 gives
 ``signoff``'s figures of its whole run; run 033b, the same flow without the
 clock input buffer in a second checkout, gives the flow's own extraction
-after its ECO, and was not signed off.
+after its ECO, and was not signed off. Run 034 took run 033's routed
+database through a new final stage and gives ``signoff``'s figures of its
+whole run.
