@@ -111,6 +111,13 @@ Every pin over the limit is now a partition's result input (80 ps in the
 partition's Liberty) on a net that the ECO buffered, worst
 ``u_partition_1/res_index[5]`` at 216 ps at SS, and one band pin at 334 ps.
 The bus-0 index paths meet timing, and the worst setup paths are result
-data bits through the ECO's buffers. Run 034 gives the ECO's repair
+data bits through the ECO's buffers.
+
+Of the project's checks on run 033's final netlists, scan (27 chains,
+29,212 flops) and the four-state reset passed, and flat timing failed at
+-97.1 ps at SS in func (TNS -1,563.4 ps, register to register -6.8 ps;
+hold +5.6 ps at FF, shift +1,026.1 and +7.1 ps). The clock and usage checks
+were stopped before they ran, when run 034's database took the place of run
+033's. Run 034 gives the ECO's repair
 parasitics for the nets that it changes, and swaps threshold voltage again
 after it.

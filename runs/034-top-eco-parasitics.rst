@@ -87,3 +87,14 @@ Top cells placed, cell area (um2)   13,969, 1,977.7 13,971, 1,983.5
 
 The eight endpoints that miss are bus-0 index and data bits into the west
 partitions (3 and 0), as in section 3.
+
+The project's checks then ran on run 034's final netlists (``make
+check-all``). Scan (27 chains, 29,212 flops), the four-state reset and usage
+(SLVT 1.8% of the block's cells, channels 8.80 and 9.23 um with no cell)
+pass. Flat timing fails at -57.2 ps at SS in func (TNS -785.4 ps; hold
++5.6 ps at FF, shift +1,026.0 and +7.2 ps). The clock check fails on the
+partition's own shares alone: through the hierarchy the insertion is 526.3
+ps and the skew 83.7 ps (run 032: 591.0 ps), the partition clock pins arrive
+at 190.7 to 199.9 ps, within the top's share of 250 ps, since the clock
+input buffer, and the partition's tree keeps 326.4 ps and 74.5 ps against
+300 and 50.
