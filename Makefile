@@ -54,6 +54,7 @@ partition-lib: $(PARTITION_LIB)
 $(PARTITION_LIB): flow/common/strip_internal_power.tcl
 	tclsh flow/common/strip_internal_power.tcl \
 	    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@
+	touch -r flow/common/strip_internal_power.tcl $@
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -89,9 +90,11 @@ partition-route: partition-grt
 	$(call partition_stage,$(DONT_USE),route,route)
 
 # The final stage swaps threshold voltage where extraction of the routed
-# database shows setup or slew misses (eco_vt_swap.tcl), then writes the
-# final database, netlist, SPEF and GDS.
-PARTITION_ECO = PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/common/eco_vt_swap.tcl
+# database shows setup or slew misses, repairs what is left with
+# incremental routing and swaps again (flow/common/final_eco.tcl), then
+# writes the final database, netlist, SPEF and GDS.
+PARTITION_ECO = PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/common/final_eco.tcl \
+                ECO_GRT_TCL=$(CURDIR)/flow/rf_partition/grt_layers.tcl
 
 partition-final: partition-route
 	$(call partition_stage,$(DONT_USE),finish $(PARTITION_ECO),final)

@@ -10,7 +10,11 @@
 # dates the results of every stage that still matches after its sources, and
 # deletes the results of the first stage that does not and of all after it.
 # Stages after STAGE are left alone while everything up to it matches, since
-# a run of a later stage may be writing them.
+# a run of a later stage may be writing them. Kept results are dated a few
+# seconds back, one second a stage, so that an input that make wrote just
+# before (the macro's Liberty copy, the partition's views) stays older:
+# dated a minute back, the partition's synthesis ran again in its
+# floorplan step with the floorplan's cell list (run 038).
 # record writes the hash of every stage up to STAGE whose results exist
 # unrecorded.
 # SPEC lists one line a stage: stage {result patterns} {input files}, with
@@ -96,7 +100,7 @@ foreach line $stages {
         }
         if {$valid && [llength $files] && $recorded eq $hash} {
             foreach file [concat $files [stage_files $logs $patterns]] {
-                file mtime $file [expr {$now - 60 + $index}]
+                file mtime $file [expr {$now - [llength $stages] + $index}]
             }
             puts "stages: $stage kept"
         } else {

@@ -32,6 +32,8 @@ puts "\[INFO FLW-0950\] non-default rule taken off [expr {[info exists cleared] 
 # Extraction of the routed partition found setup 65 ps and slew 52 ps worse
 # than the global route's estimates on the same paths (run 005: -0.5 ps at
 # global route, -65.9 ps and 372 ps after routing). The repair that follows
-# global routing keeps that much in hand.
+# global routing keeps that much in hand. At a slew margin of 20%, two
+# long nets (213 and 98 um, 21 and 10 loads) still reached 340 ps after
+# extraction (run 038), so the margin is 40%.
 set ::env(SETUP_SLACK_MARGIN) 40
-set ::env(SLEW_MARGIN)        20
+set ::env(SLEW_MARGIN)        40

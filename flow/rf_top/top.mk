@@ -79,9 +79,15 @@ top-route: top-grt
 
 # As in the partition, the final stage swaps threshold voltage where
 # extraction of the routed database shows setup or slew misses, and then
-# repairs what is left with incremental routing (flow/rf_top/final_eco.tcl).
+# repairs what is left with incremental routing (flow/common/final_eco.tcl).
+# The top's repair first buffers partition inputs over the slew limit at
+# the pin (flow/rf_top/eco_pin_buffers.tcl).
+TOP_ECO = PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/common/final_eco.tcl \
+          ECO_GRT_TCL=$(CURDIR)/flow/rf_top/grt_layers.tcl \
+          ECO_PIN_BUFFERS_TCL=$(CURDIR)/flow/rf_top/eco_pin_buffers.tcl
+
 top-final: top-route
-	$(call top_stage,$(DONT_USE),finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/rf_top/final_eco.tcl,final)
+	$(call top_stage,$(DONT_USE),finish $(TOP_ECO),final)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,9 +1,9 @@
 # ============================================================================
-# final_eco.tcl   the top's ECO on its routed database (PRE_FINAL_REPORT_TCL)
+# final_eco.tcl   ECO on a routed database (PRE_FINAL_REPORT_TCL)
 # ============================================================================
 # The threshold-voltage swap first, which needs no new wiring, then repair
 # with incremental routing for what it leaves (eco_route.tcl).
-source [file join [file dirname [info script]] .. common eco_vt_swap.tcl]
+source [file join [file dirname [info script]] eco_vt_swap.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
 
 # Second swap
@@ -17,5 +17,5 @@ set second  [file join $results 6_eco_second]
 file mkdir $second
 write_db [file join $second 6_1_fill.odb]
 set ::env(RESULTS_DIR) $second
-source [file join [file dirname [info script]] .. common eco_vt_swap.tcl]
+source [file join [file dirname [info script]] eco_vt_swap.tcl]
 set ::env(RESULTS_DIR) $results

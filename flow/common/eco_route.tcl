@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_route.tcl   repair and incremental routing on the routed top
+# eco_route.tcl   repair and incremental routing on a routed block
 # ============================================================================
 # Sourced by final_eco.tcl after the threshold-voltage swap, in the final
 # stage's session, with each corner's extracted SPEF loaded. What the swap
@@ -10,6 +10,7 @@
 # while every other wire stays. The final stage then writes the database,
 # netlist and GDS of the result.
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 proc eco_route_state {block} {
     # Each signal net's pins, with their cells' masters and places
@@ -59,6 +60,10 @@ utl::info FLW 976 [format "eco_route: setup %.2f ps, hold %.2f ps, %d slew viola
     $setup_before $hold_before $slew_before]
 
 set before [eco_route_state $block]
+set placed_before {}
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 # The filler masters in use, for filling again after the repair (the final
 # stage's environment no longer names them)
 set fillers {}
@@ -75,20 +80,21 @@ remove_fillers
 
 # The global router's capacities of the route stage are settings of the
 # session that made them, so the nets routed again here would see every
-# track of M2 to M7 free. grt_layers.tcl gives them again; its obstructions
-# and the clock port's rule stand in the database already, so the commands
-# that would make them a second time are held for the while.
+# track free. The level's global-route script (ECO_GRT_TCL, since the flow
+# clears PRE_GLOBAL_ROUTE_TCL in this stage) gives them again; the top's
+# obstructions and clock port rule stand in the database already, so the
+# commands that would make them a second time are held for the while.
 set held_commands {odb::dbObstruction_create create_ndr assign_ndr}
 foreach command $held_commands {
     rename $command ${command}_held
     proc $command {args} {}
 }
-source [file join [file dirname [info script]] grt_layers.tcl]
+source $::env(ECO_GRT_TCL)
 foreach command $held_commands {
     rename $command {}
     rename ${command}_held $command
 }
-utl::info FLW 973 "eco_route: global-route capacities of grt_layers.tcl set again"
+utl::info FLW 973 "eco_route: global-route capacities of [file tail $::env(ECO_GRT_TCL)] set again"
 global_route -start_incremental
 
 # A buffer for each unbuffered input, at its first load; legalised below
@@ -139,57 +145,46 @@ foreach corner $::env(CORNERS) {
 file delete $spef $extract
 utl::info FLW 982 [format "eco_route: setup %.2f ps with the SPEF read over the estimates" [worst_slack -max]]
 
-# Slew over the limit at a partition input (80 ps, from the partition's
-# timing view) comes from the wire in front of the pin: in run 034 the
-# nets that the swap left over it carried 36 to 39 um of M2, and the
-# repair's buffers on them were routed on M2 again (up to 137 ps). Each
-# such pin with setup slack to spare gets a buffer of its own in the band
-# row in front of it, which drives the pin alone; the long wire then ends
-# on the buffer's input, whose limit is 320 ps.
-set dbu [$block getDbUnitsPerMicron]
-set band_low  [[$block getDieArea] yMin]
-set band_high [[$block getDieArea] yMax]
-set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box yMax] < $die_middle} {
-        set band_low [expr {max($band_low, [$box yMax])}]
-    } else {
-        set band_high [expr {min($band_high, [$box yMin])}]
-    }
+# The top buffers partition inputs over the slew limit at the pin first
+if {[env_var_exists_and_non_empty ECO_PIN_BUFFERS_TCL]} {
+    source $::env(ECO_PIN_BUFFERS_TCL)
 }
-set inset [expr {int(2.0 * $dbu)}]
-with_output_to_variable slew_report {
-    report_check_types -max_slew -violators
+
+# Violating pins by name, found exactly (hierarchical names carry
+# brackets), with their database nets
+proc eco_route_slew_pins {} {
+    with_output_to_variable report {
+        report_check_types -max_slew -violators
+    }
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        set name [lindex $line 0]
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            set pin [get_ports -quiet [string map {[ ? ] ?} $name]]
+        }
+        if {$pin eq "NULL" || $pin eq ""} {
+            utl::warn FLW 983 "eco_route: slew violator $name not found"
+            continue
+        }
+        dict set pins $name $pin
+    }
+    return $pins
 }
-set pin_buffers 0
-foreach line [split $slew_report "\n"] {
-    if {![string match *VIOLATED* $line]} {
-        continue
+
+proc eco_route_slew_nets {} {
+    set nets {}
+    dict for {name pin} [eco_route_slew_pins] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set nets [[sta::sta_to_db_net $net] getName] 1
+        }
     }
-    set name [lindex $line 0]
-    set pin [get_pins -quiet [string map {[ ? ] ?} $name]]
-    if {$pin eq ""} {
-        set pin [get_ports -quiet [string map {[ ? ] ?} $name]]
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-        continue
-    }
-    set iterm [$block findITerm $name]
-    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]
-            && [get_property $pin slack_max] > 50.0} {
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {[$box yMin] < $die_middle ? $band_low + $inset : $band_high - $inset}]
-        set buffer_name "slew_pin_buffer_[incr pin_buffers]"
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pin \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name $buffer_name -net_name ${buffer_name}_net
-    }
+    return [dict keys $nets]
 }
-utl::info FLW 971 "eco_route: $pin_buffers partition inputs over the slew limit buffered at the pin"
 
 # Other slew is repaired on the nets over the limit alone. Run 034's
 # repair at a margin of 20% took every net within 20% of the limit, put 63
@@ -200,27 +195,6 @@ utl::info FLW 971 "eco_route: $pin_buffers partition inputs over the slew limit 
 # net's slew low (a 137-um net at 331.6 ps against 320 passed at 20% in
 # a trial on run 034's database), so a net still over the limit is given
 # again with a wider margin.
-proc eco_route_slew_nets {} {
-    with_output_to_variable report {
-        report_check_types -max_slew -violators
-    }
-    set nets {}
-    foreach line [split $report "\n"] {
-        if {![string match *VIOLATED* $line]} {
-            continue
-        }
-        set name [string map {[ ? ] ?} [lindex $line 0]]
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
-            dict set nets [get_full_name $net] 1
-        }
-    }
-    return [dict keys $nets]
-}
 foreach margin {20 40 60} {
     set over [eco_route_slew_nets]
     if {![llength $over]} {
@@ -239,12 +213,51 @@ foreach margin {20 40 60} {
         $net setDoNotTouch 0
     }
 }
+
+# A load pin still over the limit gets a buffer of its own, midway
+# between its driver and itself, which drives it alone. Run 037's top kept
+# one such pin (a repair buffer's input at 345 ps) after all three margins.
+set load_buffers 0
+dict for {name pin} [eco_route_slew_pins] {
+    if {[get_property $pin direction] ne "input" || [$pin is_top_level_port]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set load [sta::sta_to_db_pin $pin]
+    if {[llength $drivers] != 1 || $load eq "NULL"} {
+        continue
+    }
+    set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$load getAvgXY] found load_x load_y
+    set buffer_name "slew_load_buffer_[incr load_buffers]"
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+}
+utl::info FLW 984 "eco_route: $load_buffers load pins still over the slew limit buffered midway"
+
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal
 if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin 5
 }
+# Only new and resized cells are legalised. In a trial on the partition,
+# legalising every cell moved 11 cells beside two repair buffers, and one
+# of their nets, routed again, grew from 62 to 234 um.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $placed_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Nets whose pins, or their cells, changed lose their wires
