@@ -169,9 +169,9 @@ proc mean_arrival_ps {iterms} {
 }
 
 # a buffer between a pin and its net, at the pin's cell
-proc pad_pin {iterm name} {
+proc pad_pin {iterm name {master_name BUFx4_ASAP7_75t_L}} {
     set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set master [[ord::get_db] findMaster $master_name]
     set net    [$iterm getNet]
     set buffer [odb::dbInst_create $block $master $name]
     set padded [odb::dbNet_create $block ${name}_net]
@@ -182,42 +182,167 @@ proc pad_pin {iterm name} {
     [$buffer findITerm Y] connect $padded
     $buffer setLocation {*}[[$iterm getInst] getLocation]
     $buffer setPlacementStatus PLACED
+    return $buffer
 }
 
-set pad_tolerance 24.0
-set pad_count 0
-for {set round 1} {$round <= 6} {incr round} {
+# Run 040's tree (whose figures equal run 039's) padded each gated branch by whole BUFx4 buffers (21.7 to
+# 28.0 ps each) to the branch that was latest at the first count, and the
+# macro buffers and legalisation then moved the arrivals: branch means
+# ended at 264.5 to 312.6 ps at SS, and the partition's sinks spanned
+# 245.2 to 314.0 ps, over its shares of 300 ps and 50 ps. On that tree,
+# with the pads taken off, the branches spread 244.6 to 289.1 ps; a larger
+# clock gate took the late ones up to 17 ps earlier (ICGx2: 242.1 to
+# 277.9), since an ICGx1 drives the local tree's root slowly, and a pad
+# added 14 to 73 ps by its cell. Each branch is now set to a common target
+# by its clock gate's size and one pad of a chosen cell, chosen from its
+# own measured arrivals. The target is the latest branch with the largest
+# gate, or the free tree if that is later. Sizing the free tree's leaf
+# buffers as well was tried and left out: a larger leaf loaded the trunk
+# above it and came out later, and the free tree's sinks spread from 31.6
+# to 46.1 ps, with twice the hold buffers.
+
+# pad cells and their delay in front of a clock gate at SS, measured on
+# run 040's tree (mean of the 36 branches)
+set pad_cells {none 0.0 BUFx6f_ASAP7_75t_L 15.9 BUFx3_ASAP7_75t_L 17.1
+               BUFx2_ASAP7_75t_L 20.0 BUFx16f_ASAP7_75t_L 22.8 BUFx4_ASAP7_75t_L 24.8
+               HB1xp67_ASAP7_75t_L 30.4 HB2xp67_ASAP7_75t_L 43.3 HB3xp67_ASAP7_75t_L 56.3}
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+
+proc set_branch {key config} {
+    # key: a clock gate's name, or "" for the free tree; config {gate pad}
+    lassign $config gate_master pad_master
+    if {$key eq ""} {
+        set pin [$::cts_register_root findITerm A]
+    } else {
+        set gate [dict get $::cts_gates $key]
+        if {[[$gate getMaster] getName] ne $gate_master} {
+            $gate swapMaster [[ord::get_db] findMaster $gate_master]
+        }
+        set pin [$gate findITerm CLK]
+    }
+    set pad [expr {[dict exists $::cts_branch_pads $key] ? [dict get $::cts_branch_pads $key] : "NULL"}]
+    if {$pad_master eq "none"} {
+        if {$pad ne "NULL"} {
+            remove_buffer $pad
+            dict unset ::cts_branch_pads $key
+        }
+    } elseif {$pad eq "NULL"} {
+        set name [expr {$key eq "" ? "clock_pad_free" : "clock_pad_[regsub -all {[^A-Za-z0-9]} $key _]"}]
+        dict set ::cts_branch_pads $key [pad_pin $pin $name $pad_master]
+    } elseif {[[$pad getMaster] getName] ne $pad_master} {
+        $pad swapMaster [[ord::get_db] findMaster $pad_master]
+    }
+}
+
+proc branch_means {} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set free_mean [mean_arrival_ps $free_pins]
-    set branch_means {}
-    dict for {name pins} $gated_pins {
-        dict set branch_means $name [mean_arrival_ps $pins]
+    set means [dict create "" [mean_arrival_ps $::cts_free_pins]]
+    dict for {name pins} $::cts_gated_pins {
+        dict set means $name [mean_arrival_ps $pins]
     }
-    if {$round == 1} {
-        set latest [tcl::mathfunc::max $free_mean {*}[dict values $branch_means]]
-    }
-    set padded 0
-    if {$free_mean < $latest - $pad_tolerance} {
-        pad_pin [$register_root findITerm A] clock_pad_$pad_count
-        incr pad_count
-        incr padded
-    }
-    dict for {name mean} $branch_means {
-        if {$mean < $latest - $pad_tolerance} {
-            pad_pin [[dict get $gates $name] findITerm CLK] clock_pad_$pad_count
-            incr pad_count
-            incr padded
+    return $means
+}
+
+set ::cts_branch_pads {}
+set ::cts_gates $gates
+set ::cts_register_root $register_root
+set ::cts_gated_pins $gated_pins
+set ::cts_free_pins $free_pins
+set keys [concat [list ""] [dict keys $gated_pins]]
+# Natural arrivals, and those with the largest gate, which bound the target
+set base [branch_means]
+foreach name [dict keys $gated_pins] {
+    set_branch $name [list [lindex $gate_sizes end] none]
+}
+set fast [branch_means]
+set target [dict get $base ""]
+foreach name [dict keys $gated_pins] {
+    set target [expr {max($target, [dict get $fast $name])}]
+}
+utl::info FLW 941 [format "branches: free %.1f ps, gated %.1f to %.1f ps with ICGx1, %.1f to %.1f ps with the largest gate; target %.1f ps" \
+    [dict get $base ""] \
+    [tcl::mathfunc::min {*}[lrange [dict values $base] 1 end]] [tcl::mathfunc::max {*}[lrange [dict values $base] 1 end]] \
+    [tcl::mathfunc::min {*}[lrange [dict values $fast] 1 end]] [tcl::mathfunc::max {*}[lrange [dict values $fast] 1 end]] \
+    $target]
+
+# Each branch's configurations, ordered by their estimate: the natural
+# arrival, the gate's share of the measured gain (linear in the size's
+# index) and the pad's table delay. Each branch starts at the estimate
+# nearest the target and is then stepped along its list, one place a
+# round, while its measured mean is over 3 ps from the target, since each
+# change loads the nets above and moves the other branches too. The round
+# with the least worst error is kept.
+set ladders {}
+set places {}
+foreach key $keys {
+    set options {}
+    set sizes [expr {$key eq "" ? [list free] : $gate_sizes}]
+    set gain [expr {$key eq "" ? 0.0 : [dict get $fast $key] - [dict get $base $key]}]
+    set last [expr {[llength $sizes] - 1}]
+    for {set i 0} {$i <= $last} {incr i} {
+        set gate_delay [expr {$last ? $gain * $i / double($last) : 0.0}]
+        foreach {pad delay} $pad_cells {
+            lappend options [list [list [lindex $sizes $i] $pad] [expr {[dict get $base $key] + $gate_delay + $delay}]]
         }
     }
-    set earliest [tcl::mathfunc::min $free_mean {*}[dict values $branch_means]]
-    utl::info FLW 938 [format "branches, round %d: free %.1f ps, gated %.1f to %.1f ps, %d pads added" \
-        $round $free_mean [tcl::mathfunc::min {*}[dict values $branch_means]] \
-        [tcl::mathfunc::max {*}[dict values $branch_means]] $padded]
-    if {!$padded} {
+    set options [lsort -real -index 1 $options]
+    dict set ladders $key $options
+    set place 0
+    set nearest 1e9
+    for {set i 0} {$i < [llength $options]} {incr i} {
+        set error [expr {abs([lindex $options $i 1] - $target)}]
+        if {$error < $nearest} {
+            set nearest $error
+            set place $i
+        }
+    }
+    dict set places $key $place
+}
+set best_worst 1e9
+set best_places $places
+for {set round 1} {$round <= 8} {incr round} {
+    set applied $places
+    foreach key $keys {
+        set_branch $key [lindex [dict get $ladders $key] [dict get $places $key] 0]
+    }
+    set means [branch_means]
+    set worst 0.0
+    set stepped 0
+    foreach key $keys {
+        set error [expr {[dict get $means $key] - $target}]
+        set worst [expr {max($worst, abs($error))}]
+        set place  [dict get $places $key]
+        set ladder [dict get $ladders $key]
+        set next $place
+        if {$error > 3.0 && $place > 0} {
+            set next [expr {$place - 1}]
+        } elseif {$error < -3.0 && $place < [llength $ladder] - 1} {
+            set next [expr {$place + 1}]
+        }
+        # a step that its estimate takes past the target by more than the
+        # error is not taken: the free tree, whose pads start at 16 ps,
+        # swung between 3.8 ps early and 12 ps late
+        set change [expr {[lindex $ladder $next 1] - [lindex $ladder $place 1]}]
+        if {$next != $place && abs($error + $change) < abs($error)} {
+            dict set places $key $next
+            incr stepped
+        }
+    }
+    if {$worst < $best_worst} {
+        set best_worst $worst
+        set best_places $applied
+    }
+    utl::info FLW 942 [format "branches, round %d: means %.1f to %.1f ps, worst %.1f ps from target, %d stepped" \
+        $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $worst $stepped]
+    if {!$stepped} {
         break
     }
 }
+foreach key $keys {
+    set_branch $key [lindex [dict get $ladders $key] [dict get $best_places $key] 0]
+}
+utl::info FLW 944 [format "branches: the round with the least worst error (%.1f ps) kept" $best_worst]
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -251,13 +376,15 @@ while {[llength $pending]} {
 # ----------------------------------------------------------------------------
 
 # Each macro clock pin gets a buffer of its own beside the pin, fed from a
-# register-tree net, so that it arrives 20 ps ahead of the registers' mean.
+# register-tree net, so that it arrives 10 ps ahead of the registers' mean.
 # The early clock takes part of the macro's fixed 50-ps input hold off the
 # data paths, and the read data that it launches has over 300 ps of setup
-# slack. Feed and buffer size are chosen by the arrival on each net and the
+# slack. Run 039 set 20 ps, and its macros, 14 ps from their target at
+# worst, then reached down to 245.2 ps, 68.8 ps under its latest register;
+# the partition's skew share is 50 ps. Feed and buffer size are chosen by the arrival on each net and the
 # delay measured on each pin, over five rounds, and each pin keeps the best
 # that was measured.
-set macro_advance 20.0
+set macro_advance 10.0
 set wire_ps_um    0.4
 set feed_reach    30.0
 set macro_buffers {BUFx12_ASAP7_75t_L 30.0 BUFx8_ASAP7_75t_L 34.0 BUFx6f_ASAP7_75t_L 38.0

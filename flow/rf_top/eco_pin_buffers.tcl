@@ -24,26 +24,37 @@ foreach inst [$block getInsts] {
     }
 }
 set inset [expr {int(2.0 * $dbu)}]
-with_output_to_variable slew_report {
-    report_check_types -max_slew -violators
-}
+
+# Every partition input within 15% of its limit counts, not only those
+# over it: run 039 left u_partition_0/res_index[1] at 86.9 ps at SS after
+# the ECO had buffered three other inputs, with setup slack of +52.7 ps at
+# the pin in the final database; its figures at this step were not logged.
+# Each input over 64 ps is logged with its slew and setup slack. The
+# buffer costs about 15 ps of setup at SS (the views' setup at the pins is
+# taken with sharp edges), so a pin needs 30 ps of slack to take one.
+set pin_limit    80.0
+set pin_near     [expr {0.85 * $pin_limit}]
+set pin_logged   [expr {0.8 * $pin_limit}]
+set pin_slack    30.0
 set pin_buffers 0
-foreach line [split $slew_report "\n"] {
-    if {![string match *VIOLATED* $line]} {
-        continue
-    }
-    set name [lindex $line 0]
-    set pin [get_pins -quiet [string map {[ ? ] ?} $name]]
-    if {$pin eq ""} {
-        set pin [get_ports -quiet [string map {[ ? ] ?} $name]]
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-        continue
-    }
-    set iterm [$block findITerm $name]
-    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]
-            && [get_property $pin slack_max] > 50.0} {
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            utl::warn FLW 985 "eco_pin_buffers: partition input $name not found in timing"
+            continue
+        }
+        set slew  [get_property $pin slew_max]
+        set slack [get_property $pin slack_max]
+        if {$slew eq "" || $slew < $pin_logged} continue
+        set buffered [expr {$slew > $pin_near && $slack ne "INF" && $slack > $pin_slack}]
+        utl::info FLW 986 [format "eco_pin_buffers: %s slew %.1f ps setup slack %s ps%s" \
+            $name $slew $slack [expr {$buffered ? ", buffered" : ""}]]
+        if {!$buffered} continue
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {[$box yMin] < $die_middle ? $band_low + $inset : $band_high - $inset}]
@@ -53,4 +64,4 @@ foreach line [split $slew_report "\n"] {
             -buffer_name $buffer_name -net_name ${buffer_name}_net
     }
 }
-utl::info FLW 971 "eco_route: $pin_buffers partition inputs over the slew limit buffered at the pin"
+utl::info FLW 971 "eco_route: $pin_buffers partition inputs within 15% of the slew limit buffered at the pin"
