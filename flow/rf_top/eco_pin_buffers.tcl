@@ -45,14 +45,14 @@ foreach inst [$block getInsts] {
         set name "[$inst getName]/[[$iterm getMTerm] getName]"
         set pin [sta::find_pin $name]
         if {$pin eq "NULL" || $pin eq ""} {
-            utl::warn FLW 985 "eco_pin_buffers: partition input $name not found in timing"
+            utl::warn FLW 957 "eco_pin_buffers: partition input $name not found in timing"
             continue
         }
         set slew  [get_property $pin slew_max]
         set slack [get_property $pin slack_max]
         if {$slew eq "" || $slew < $pin_logged} continue
         set buffered [expr {$slew > $pin_near && $slack ne "INF" && $slack > $pin_slack}]
-        utl::info FLW 986 [format "eco_pin_buffers: %s slew %.1f ps setup slack %s ps%s" \
+        utl::info FLW 958 [format "eco_pin_buffers: %s slew %.1f ps setup slack %s ps%s" \
             $name $slew $slack [expr {$buffered ? ", buffered" : ""}]]
         if {!$buffered} continue
         set box [$iterm getBBox]
@@ -64,4 +64,4 @@ foreach inst [$block getInsts] {
             -buffer_name $buffer_name -net_name ${buffer_name}_net
     }
 }
-utl::info FLW 971 "eco_route: $pin_buffers partition inputs within 15% of the slew limit buffered at the pin"
+utl::info FLW 959 "eco_route: $pin_buffers partition inputs within 15% of the slew limit buffered at the pin"
