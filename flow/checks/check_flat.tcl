@@ -121,7 +121,37 @@ foreach mode $modes {
         }
         puts $output "set ::env(SIGNOFF_MODE) $mode"
         puts $output "set ::clock_tree_built 1"
+        puts $output [string map [list @INSTANCES@ $instances] {
+# The port budgets count from the mean clock arrival at the top's own
+# registers, the point to which the neighbours balance, as in the top's
+# sign-off run, where each partition is a block whose registers do not
+# count. Read flat, the partitions' registers would count as well: in run
+# 040 they took the mean from about 496 ps (the top's registers) to 533.9
+# ps, and every input budget started that much later. The arrival helper
+# that the SDC sources is given the top's registers alone.
+rename source ::flat_source
+proc source {args} {
+    set result [uplevel 1 [list ::flat_source {*}$args]]
+    if {[file tail [lindex $args end]] eq "sdc.tcl"
+            && [info procs ::clock_arrival::latencies_all] eq ""} {
+        rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+        proc ::clock_arrival::latencies {{skip {}}} {
+            set found {}
+            dict for {clock pins} [::clock_arrival::latencies_all $skip] {
+                dict for {pin corners} $pins {
+                    if {[lindex [split [sta::get_full_name $pin] /] 0] ni {@INSTANCES@}} {
+                        dict set found $clock $pin $corners
+                    }
+                }
+            }
+            return $found
+        }
+    }
+    return $result
+}
+}]
         puts $output "source [file normalize $sdc]"
+        puts $output {if {[info procs ::clock_arrival::latencies_all] eq ""} {error "FLAT: the SDC did not source the arrival helper"}}
         puts $output [string map [list @CHECK@ $check] {
 # Drivers without parasitics, those that drive no load left out (unused
 # macro outputs, the tree's dummy loads, unused port bits)
@@ -165,7 +195,7 @@ foreach line [split $listing \n] {
 }
 puts "FLAT annotation [dict get $counts missing] [dict get $counts partial] [dict get $counts unloaded]"
 
-# port budgets count from the mean clock arrival, here over every register
+# port budgets count from the mean clock arrival at the top's registers
 puts [format "FLAT reference clk %.1f apb_pclk %.1f" [mean_clock_arrival clk] [mean_clock_arrival apb_pclk]]
 report_worst_slack -@CHECK@ -digits 1
 report_tns -@CHECK@ -digits 1
