@@ -483,10 +483,13 @@ and 50 ps, so that the top's share is the path from the clock pin to the
 partitions' clock pins.
 
 Inside a partition, a buffer at the clock pin drives a register tree and a
-tree of the 36 entry clock gates, which the project's scripts balance from
-measured arrivals. Each macro clock pin is driven by a buffer of its own from
-the register tree, about 20 ps ahead of the registers' mean, which takes part
-of the macros' 50-ps input hold off the data paths. After the tree is built,
+tree of the 36 entry clock gates. Each gated branch is set to a common
+target arrival by the size of its clock gate (ICGx1 to ICGx4) and at most
+one pad buffer of a chosen cell ahead of the gate, stepped from measured
+arrivals; the target is the latest branch with its largest gate, or the
+register tree if that is later. Each macro clock pin is driven by a buffer
+of its own from the register tree, about 10 ps ahead of the registers'
+mean, which takes part of the macros' 50-ps input hold off the data paths. After the tree is built,
 each scan chain keeps its flops but is reordered, in stretches of 64 flops,
 from the latest clock leaf to the earliest, so that the shift path of a chain
 needs a hold buffer only where one stretch meets the next.

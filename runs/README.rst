@@ -53,6 +53,13 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 036   rf_top       sign-off run     +3.7      0         +7.8      0         0     1,978
 037   rf_partition sign-off run     +1.7      0         +3.3      0         0     4,188
 037   rf_top       sign-off run     +6.5      0         +7.9      0         0     1,984
+038   rf_partition final (ECO)      +5.01     0         +3.25     0         0     --
+039   rf_partition sign-off run     +17.2     0         +5.6      0         0     4,280
+039   rf_top       sign-off run     +4.3      0         +6.8      0         0     1,982
+040   rf_partition sign-off run     +17.2     0         +5.6      0         0     4,280
+040   rf_top       sign-off run     +4.3      0         +6.8      0         0     1,982
+041   rf_partition sign-off run     +4.9      0         +6.2      0         0     4,277
+041   rf_top       sign-off run     +3.5      0         +6.5      0         0     1,984
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -99,4 +106,11 @@ wrote to ``runs/signoff.csv``, and its DRC column is the router's count
 after the ECO; the command's report and verdict, and the logs and
 databases of runs 035 and 036, were lost with the machine that ran them. Run 037 rebuilt both levels from an empty build folder with the flow
 of run 036 (``make partition-views``, then ``make top-final``) and gives
-``signoff``'s figures of each level's whole run (record 037).
+``signoff``'s figures of each level's whole run (record 037). Run 038 gives the
+flow's extraction after its repair with rerouting, before the second
+swap, and was not signed off (record 038). Runs 039 and 040 ran ``make
+signoff`` from an empty build folder on the same flow and gave the same
+figures; run 039's logs and build were lost with its machine before its
+checks ended (records 039 and 040). Run 041 rebuilt both levels from the
+partition's clock tree on, with the new branch setting, and both levels
+end in SIGNOFF PASS (record 041).
