@@ -135,5 +135,30 @@ usage               PASS   SLVT 1.1% of 169,933 cells; partition start
 
 The run's own check-all timed flat with the reference of every register
 and read setup -57.0 ps. The check with the top's registers as reference
-(commit a5117b9) is in the table of the README, from its run on
-this build.
+(commit a5117b9), run on this build afterwards, reads:
+
+=================== ========== ========== ===================
+Session             Worst (ps) TNS (ps)   Register to register
+=================== ========== ========== ===================
+func, SS, setup     -8.5       -12.3      +4.9
+func, FF, hold      -7.4       -120.0     +6.2
+shift, SS, setup    +1,022.4   0          +1,022.4
+shift, FF, hold     -7.4       -120.0     +6.5
+=================== ========== ========== ===================
+
+The worst setup path runs from the ``res_index[2]`` input to
+``u_partition_3/rr_valid[0]``, the worst hold path from ``res_data[137]``
+to ``u_partition_2/rr_data[137]``; the top's sign-off on the views passes
+both (its worst are +3.5 and +6.5 ps). A session of its own (``sta``, the
+top's final netlist and SPEF with the slow view, the top's SDC) gives the
+setup path to ``u_partition_3/res_index[2]`` +5.0 ps, with a setup arc of
+-80.3 ps at the pin. Flat, the path inside the
+partition takes 164.7 ps of data delay (late derate) against a capture
+clock latency of 257.5 ps (early derate) and a setup time of 26.0 ps,
+-66.8 ps in all. The view's figure is what the same sum gives with the
+clock latency underated (271.1 ps): the timing model leaves the 5% early
+derate off the partition's internal clock path, and is 13.5 ps optimistic
+there. The pin's data transition is 18.4 ps, so the sharp edges of the
+view's inputs do not explain it. The hold gap at FF is taken to have the
+same cause (the late derate left off); that was not shown in this
+session.
