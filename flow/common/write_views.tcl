@@ -106,6 +106,49 @@ foreach {group times} [list registers $register_times macros $macro_times] {
 }
 close $latency
 
+# ----------------------------------------------------------------------------
+# Clock derate in the input checks
+# ----------------------------------------------------------------------------
+
+# write_timing_model leaves the 5% derate off the clock path inside the
+# block in the setup and hold arcs at the inputs. In run 041 the slow view
+# gave u_partition_3/res_index[2] a setup arc of -80.3 ps, where the flat
+# path needs -66.8 ps: 164.7 ps of data (late derate) less 257.5 ps of
+# capture clock (early derate) plus 26.0 ps of setup; -80.3 ps is that sum
+# with the clock underated (271.1 ps). The top derates the view's delay
+# arcs itself, but not its checks. Each setup and hold constraint is made
+# larger by 5% of the latest clock latency inside the block at this corner.
+set clock_margin [expr {0.05 * max([tcl::mathfunc::max {*}$register_times], [tcl::mathfunc::max {*}$macro_times])}]
+set handle [open $view]
+set lines [split [read $handle] \n]
+close $handle
+set output {}
+set check ""
+set changed 0
+foreach line $lines {
+    if {[regexp {timing_type : (\S+);} $line -> type]} {
+        set check [expr {$type in {setup_rising hold_rising} ? $type : ""}]
+    } elseif {[regexp {^\s*(pin|bus)\(} $line]} {
+        set check ""
+    }
+    if {$check ne "" && [regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head value tail]} {
+        if {![string is double -strict $value]} {
+            utl::error FLW 945 "write_views: $check constraint '$value' is not a scalar in $view"
+        }
+        set line "$head[format %.5f [expr {$value + $clock_margin}]]$tail"
+        incr changed
+    }
+    lappend output $line
+}
+if {!$changed} {
+    utl::error FLW 946 "write_views: no setup or hold constraint found in $view"
+}
+set handle [open $view w]
+puts -nonewline $handle [join $output \n]
+close $handle
+utl::info FLW 947 [format "write_views: %d setup and hold constraints made %.1f ps larger in %s" \
+    $changed $clock_margin [file tail $view]]
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
     write_verilog $::env(VIEW_DIR)/$name.v
