@@ -60,6 +60,7 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 040   rf_top       sign-off run     +4.3      0         +6.8      0         0     1,982
 041   rf_partition sign-off run     +4.9      0         +6.2      0         0     4,277
 041   rf_top       sign-off run     +3.5      0         +6.5      0         0     1,984
+042   rf_top       sign-off run     +2.4      0         +7.3      0         0     1,993
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -113,4 +114,6 @@ signoff`` from an empty build folder on the same flow and gave the same
 figures; run 039's logs and build were lost with its machine before its
 checks ended (records 039 and 040). Run 041 rebuilt both levels from the
 partition's clock tree on, with the new branch setting, and both levels
-end in SIGNOFF PASS (record 041).
+end in SIGNOFF PASS (record 041). Run 042 rebuilt the top from its
+floorplan on the partition views with the clock derate in their checks,
+and both levels end in SIGNOFF PASS again (record 042).
