@@ -483,13 +483,22 @@ and 50 ps, so that the top's share is the path from the clock pin to the
 partitions' clock pins.
 
 Inside a partition, a buffer at the clock pin drives a register tree and a
-tree of the 36 entry clock gates. Each gated branch is set to a common
-target arrival by the size of its clock gate (ICGx1 to ICGx4) and at most
-one pad buffer of a chosen cell ahead of the gate, stepped from measured
-arrivals; the target is the latest branch with its largest gate, or the
-register tree if that is later. Each macro clock pin is driven by a buffer
-of its own from the register tree, about 10 ps ahead of the registers'
-mean, which takes part of the macros' 50-ps input hold off the data paths. After the tree is built,
+tree of the 36 entry clock gates. A buffer of the tree builder's that
+drives one other buffer alone is taken out: the register side's driver
+beside the register tree's root, and each clock gate's local root, so that
+each gate drives its leaf buffers itself. Each gated branch is set to a
+common target arrival by the size of its clock gate (ICGx1 to ICGx4) and at
+most one pad buffer of a chosen cell ahead of the gate, stepped from
+measured arrivals; the target is the latest branch with its largest gate,
+or the register tree if that is later. Each macro clock pin is driven by a
+buffer of its own from the register tree, about 10 ps ahead of the
+registers' mean, which takes part of the macros' 50-ps input hold off the
+data paths. The macro buffers load the nets they hang on, so the branches
+are then stepped again and the macro buffers sized again. Last, the buffer
+above each leaf that has a register more than 12 ps past the target is made
+one size larger, a round at a time while the latest register gains: the
+register tree's upper levels stand in the south half, where most of its
+registers are, and its few leaves in the north hang on long wires. After the tree is built,
 each scan chain keeps its flops but is reordered, in stretches of 64 flops,
 from the latest clock leaf to the earliest, so that the shift path of a chain
 needs a hold buffer only where one stretch meets the next.
@@ -513,3 +522,13 @@ held at least 88 ps of setup slack with no lead (run 034). The top's
 registers stay inside the spread of the partitions' registers, so the
 insertion delay and skew through the hierarchy are not changed by it. The
 ``apb_pclk`` tree is built by the stock tree builder.
+
+Each partition timing view is written at one corner, in a session of its
+own, from the routed block with its extracted parasitics, a sharp edge at
+the clock pin and no driving cells at the ports. Its setup and hold checks
+at the inputs are scalars. Each is made larger by 5% of the block's latest
+internal clock latency at that corner, since the model leaves that clock
+path without the derate, and each hold check also by how much later the
+latest internal clock arrives behind an 80-ps edge at the clock pin, the
+slowest edge that the view admits; a slow edge makes setup at the inputs
+easier, so the setup checks keep the sharp one.

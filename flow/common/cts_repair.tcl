@@ -86,6 +86,48 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 936 "$removed delay buffers of the tree builder removed"
 
+# A buffer whose only load is another buffer adds a stage and no drive. The
+# tree builder left two kinds: the register side's driver on the root net,
+# beside the register tree's own root (41 ps at SS in run 042), and each
+# clock gate's local root, a BUFx8 a few um from the gate (24 ps). The
+# first is taken out, and each gate drives its leaf buffers itself.
+proc single_buffer_load {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return $inst
+}
+set collapsed_stages 0
+set root_net [[[$block findInst clock_root_buffer] findITerm Y] getNet]
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+            && [single_buffer_load [[output_iterm $inst] getNet]] ne ""} {
+        remove_buffer $inst
+        incr collapsed_stages
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set local_root [single_buffer_load [[$inst findITerm GCLK] getNet]]
+        if {$local_root ne ""} {
+            remove_buffer $local_root
+            incr collapsed_stages
+        }
+    }
+}
+utl::info FLW 938 "$collapsed_stages buffers that drove one buffer alone removed"
+
 # register clock pins, grouped by their clock gate
 set gated_pins {}
 set free_pins  {}
@@ -299,51 +341,60 @@ foreach key $keys {
     }
     dict set places $key $place
 }
-set best_worst 1e9
-set best_places $places
-for {set round 1} {$round <= 8} {incr round} {
-    set applied $places
-    foreach key $keys {
-        set_branch $key [lindex [dict get $ladders $key] [dict get $places $key] 0]
-    }
-    set means [branch_means]
-    set worst 0.0
-    set stepped 0
-    foreach key $keys {
-        set error [expr {[dict get $means $key] - $target}]
-        set worst [expr {max($worst, abs($error))}]
-        set place  [dict get $places $key]
-        set ladder [dict get $ladders $key]
-        set next $place
-        if {$error > 3.0 && $place > 0} {
-            set next [expr {$place - 1}]
-        } elseif {$error < -3.0 && $place < [llength $ladder] - 1} {
-            set next [expr {$place + 1}]
+# Rounds of stepping from the places given; the places of the round with
+# the least worst error are applied and returned.
+proc step_branches {places rounds} {
+    set best_worst 1e9
+    set best_places $places
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set applied $places
+        foreach key $::cts_keys {
+            set_branch $key [lindex [dict get $::cts_ladders $key] [dict get $places $key] 0]
         }
-        # a step that its estimate takes past the target by more than the
-        # error is not taken: the free tree, whose pads start at 16 ps,
-        # swung between 3.8 ps early and 12 ps late
-        set change [expr {[lindex $ladder $next 1] - [lindex $ladder $place 1]}]
-        if {$next != $place && abs($error + $change) < abs($error)} {
-            dict set places $key $next
-            incr stepped
+        set means [branch_means]
+        set worst 0.0
+        set stepped 0
+        foreach key $::cts_keys {
+            set error [expr {[dict get $means $key] - $::cts_target}]
+            set worst [expr {max($worst, abs($error))}]
+            set place  [dict get $places $key]
+            set ladder [dict get $::cts_ladders $key]
+            set next $place
+            if {$error > 3.0 && $place > 0} {
+                set next [expr {$place - 1}]
+            } elseif {$error < -3.0 && $place < [llength $ladder] - 1} {
+                set next [expr {$place + 1}]
+            }
+            # a step that its estimate takes past the target by more than
+            # the error is not taken: the free tree, whose pads start at
+            # 16 ps, swung between 3.8 ps early and 12 ps late
+            set change [expr {[lindex $ladder $next 1] - [lindex $ladder $place 1]}]
+            if {$next != $place && abs($error + $change) < abs($error)} {
+                dict set places $key $next
+                incr stepped
+            }
+        }
+        if {$worst < $best_worst} {
+            set best_worst $worst
+            set best_places $applied
+        }
+        utl::info FLW 942 [format "branches, round %d: means %.1f to %.1f ps, worst %.1f ps from target, %d stepped" \
+            $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $worst $stepped]
+        if {!$stepped} {
+            break
         }
     }
-    if {$worst < $best_worst} {
-        set best_worst $worst
-        set best_places $applied
+    foreach key $::cts_keys {
+        set_branch $key [lindex [dict get $::cts_ladders $key] [dict get $best_places $key] 0]
     }
-    utl::info FLW 942 [format "branches, round %d: means %.1f to %.1f ps, worst %.1f ps from target, %d stepped" \
-        $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $worst $stepped]
-    if {!$stepped} {
-        break
-    }
+    utl::info FLW 944 [format "branches: the round with the least worst error (%.1f ps) kept" $best_worst]
+    detailed_placement
+    return $best_places
 }
-foreach key $keys {
-    set_branch $key [lindex [dict get $ladders $key] [dict get $best_places $key] 0]
-}
-utl::info FLW 944 [format "branches: the round with the least worst error (%.1f ps) kept" $best_worst]
-detailed_placement
+set ::cts_keys    $keys
+set ::cts_ladders $ladders
+set ::cts_target  $target
+set branch_places [step_branches $places 8]
 
 # ----------------------------------------------------------------------------
 # Register tree nets
@@ -540,32 +591,105 @@ detailed_placement
 # The buffers load their feed nets, so one pin's choice moves the others.
 # With the feeds fixed, each buffer is then stepped one size at a time
 # towards the target.
-set sizes {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
-           BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-for {set round 1} {$round <= 4} {incr round} {
+proc size_macro_buffers {hookups target} {
+    set sizes {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+               BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+    for {set round 1} {$round <= 4} {incr round} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set stepped 0
+        set worst 0
+        foreach {buffer iterm} $hookups {
+            set error [expr {[clock_arrival_ps $iterm] - $target}]
+            set worst [expr {max($worst, abs($error))}]
+            set size [lsearch $sizes [[$buffer getMaster] getName]]
+            if {$error < -6.0 && $size < [llength $sizes] - 1} {
+                incr size
+            } elseif {$error > 6.0 && $size > 0} {
+                incr size -1
+            } else {
+                continue
+            }
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+            incr stepped
+        }
+        utl::info FLW 940 [format "macro clocks, sizing round %d: worst %.1f ps from target, %d resized" \
+            $round $worst $stepped]
+        if {!$stepped} {
+            break
+        }
+    }
+    detailed_placement
+}
+size_macro_buffers $hookups $target
+
+# ----------------------------------------------------------------------------
+# Branches again, and the latest sinks
+# ----------------------------------------------------------------------------
+
+# The macro buffers load the nets that they hang on, and legalisation moves
+# the pads: in run 043's tree, set 6.9 ps from the target at worst, three
+# branches then ended 12 to 17 ps late. The branches are stepped again from
+# their places, and the macro buffers sized again.
+set branch_places [step_branches $branch_places 4]
+size_macro_buffers $hookups $target
+
+# The free tree's upper levels stand in the south half, where most of its
+# registers are, and its few leaves in the north hang on 80 um of wire
+# from there (the latest sinks, 20 ps over the tree's mean). The buffer
+# above each leaf with a register over 12 ps past the branch target is
+# made one size larger, a round at a time while the latest sink gains.
+proc register_arrivals {} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set stepped 0
-    set worst 0
-    foreach {buffer iterm} $hookups {
-        set error [expr {[clock_arrival_ps $iterm] - $target}]
-        set worst [expr {max($worst, abs($error))}]
-        set size [lsearch $sizes [[$buffer getMaster] getName]]
-        if {$error < -6.0 && $size < [llength $sizes] - 1} {
-            incr size
-        } elseif {$error > 6.0 && $size > 0} {
-            incr size -1
-        } else {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            set pin [$inst findITerm CLK]
+            lappend arrivals [list $pin [clock_arrival_ps $pin]]
+        }
+    }
+    return $arrivals
+}
+set upsizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set arrivals [register_arrivals]
+set latest [tcl::mathfunc::max {*}[lmap a $arrivals {lindex $a 1}]]
+utl::info FLW 943 [format "latest register %.1f ps, branch target %.1f ps" $latest $::cts_target]
+for {set round 1} {$round <= 3} {incr round} {
+    set changed {}
+    foreach entry $arrivals {
+        lassign $entry pin arrival
+        if {$arrival < $::cts_target + 12.0} {
             continue
         }
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
-        incr stepped
+        set leaf [[[$pin getNet] getFirstOutput] getInst]
+        set above [[[$leaf findITerm A] getNet] getFirstOutput]
+        if {$above eq "NULL"} {
+            continue
+        }
+        set parent [$above getInst]
+        set size [lsearch $upsizes [[$parent getMaster] getName]]
+        if {$size < 0 || $size == [llength $upsizes] - 1 || [dict exists $changed $parent]} {
+            continue
+        }
+        dict set changed $parent [[$parent getMaster] getName]
+        $parent swapMaster [[ord::get_db] findMaster [lindex $upsizes [expr {$size + 1}]]]
     }
-    utl::info FLW 940 [format "macro clocks, sizing round %d: worst %.1f ps from target, %d resized" \
-        $round $worst $stepped]
-    if {!$stepped} {
+    if {![dict size $changed]} {
         break
     }
+    set arrivals [register_arrivals]
+    set now [tcl::mathfunc::max {*}[lmap a $arrivals {lindex $a 1}]]
+    utl::info FLW 948 [format "latest sinks, round %d: %d buffers above their leaves made larger, latest register %.1f ps" \
+        $round [dict size $changed] $now]
+    if {$now >= $latest} {
+        dict for {parent master} $changed {
+            $parent swapMaster [[ord::get_db] findMaster $master]
+        }
+        set arrivals [register_arrivals]
+        break
+    }
+    set latest $now
 }
 detailed_placement
 

@@ -87,12 +87,14 @@ dict for {pin corners} $register_pins {
     lappend register_times [expr {[dict get $corners $corner] * 1e12}]
 }
 set macro_times {}
+set macro_pins {}
 foreach pin [get_pins -hierarchical {*/rclk */wclk}] {
     if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
         continue
     }
     set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     lappend macro_times [expr {[dict get $rising clk $corner] * 1e12}]
+    lappend macro_pins $pin
 }
 if {![llength $register_times] || ![llength $macro_times]} {
     utl::error FLW 991 "no clock latency measured at the $corner corner"
@@ -105,6 +107,37 @@ foreach {group times} [list registers $register_times macros $macro_times] {
         [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
 }
 close $latency
+
+# ----------------------------------------------------------------------------
+# Clock edge at the clock pin
+# ----------------------------------------------------------------------------
+
+# The model is written with a sharp edge at the clock pin, where the top's
+# tree delivers a slow one: in run 042, 10 to 54 ps at FF and 19 to 61 ps
+# at SS. A slower edge makes the root buffer, and every register's clock,
+# later. That makes setup at the inputs easier and hold harder, so the
+# setup checks keep the sharp edge, and the hold checks are made larger
+# by the later clock at the slowest edge that the view admits, its
+# max_transition of 80 ps on every input. In run 042 the sharp edge left
+# u_partition_5/rr_data[4] 10.0 ps early at FF (184.8 ps late arrival
+# alone, 194.6 ps in flat timing behind a 54-ps edge), and flat hold
+# missed by 1.9 ps where the top met it by 7.3 ps.
+proc latest_clock_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+set clock_pins [concat [dict keys $register_pins] $macro_pins]
+set sharp_edge [latest_clock_arrival $clock_pins]
+set_input_transition 80 [get_ports clk]
+set slow_edge [latest_clock_arrival $clock_pins]
+set_input_transition 0 [get_ports clk]
+set hold_edge [expr {$slow_edge - $sharp_edge}]
+if {$hold_edge < 0.0 || $hold_edge > 50.0} {
+    utl::error FLW 960 [format "write_views: the clock edge of 80 ps moved the latest clock by %.1f ps" $hold_edge]
+}
 
 # ----------------------------------------------------------------------------
 # Clock derate in the input checks
@@ -135,7 +168,8 @@ foreach line $lines {
         if {![string is double -strict $value]} {
             utl::error FLW 945 "write_views: $check constraint '$value' is not a scalar in $view"
         }
-        set line "$head[format %.5f [expr {$value + $clock_margin}]]$tail"
+        set margin [expr {$check eq "hold_rising" ? $clock_margin + $hold_edge : $clock_margin}]
+        set line "$head[format %.5f [expr {$value + $margin}]]$tail"
         incr changed
     }
     lappend output $line
@@ -146,8 +180,8 @@ if {!$changed} {
 set handle [open $view w]
 puts -nonewline $handle [join $output \n]
 close $handle
-utl::info FLW 947 [format "write_views: %d setup and hold constraints made %.1f ps larger in %s" \
-    $changed $clock_margin [file tail $view]]
+utl::info FLW 947 [format "write_views: %d setup and hold constraints in %s made larger, setup by %.1f ps, hold by %.1f ps (%.1f ps of them for the clock edge)" \
+    $changed [file tail $view] $clock_margin [expr {$clock_margin + $hold_edge}] $hold_edge]
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef

@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
 }
 set slots [dict keys [dict get $plan slot]]
 if {[lsort $found] ne [lsort $slots]} {
-  utl::error FLW 941 "partitions: instances {[lsort $found]} do not match slots {[lsort $slots]}"
+  utl::error FLW 968 "partitions: instances {[lsort $found]} do not match slots {[lsort $slots]}"
 }
 
 dict for {name place} [dict get $plan slot] {
@@ -24,5 +24,5 @@ dict for {name place} [dict get $plan slot] {
   place_macro -macro_name $name -location [list [plan::microns $x] [plan::microns $y]] \
     -orientation $orient -exact
   [$block findInst $name] setPlacementStatus FIRM
-  utl::info FLW 942 "partitions: $name at [plan::microns $x] [plan::microns $y] $orient"
+  utl::info FLW 969 "partitions: $name at [plan::microns $x] [plan::microns $y] $orient"
 }
