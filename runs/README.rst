@@ -61,6 +61,7 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 041   rf_partition sign-off run     +4.9      0         +6.2      0         0     4,277
 041   rf_top       sign-off run     +3.5      0         +6.5      0         0     1,984
 042   rf_top       sign-off run     +2.4      0         +7.3      0         0     1,993
+043   rf_partition final (ECO)      +13.0     0         +5.6      0         0     4,270
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -116,4 +117,7 @@ checks ended (records 039 and 040). Run 041 rebuilt both levels from the
 partition's clock tree on, with the new branch setting, and both levels
 end in SIGNOFF PASS (record 041). Run 042 rebuilt the top from its
 floorplan on the partition views with the clock derate in their checks,
-and both levels end in SIGNOFF PASS again (record 042).
+and both levels end in SIGNOFF PASS again (record 042). Run 043 rebuilt the partition
+from its clock tree on with the tree's single-load stages taken out, and
+gives the flow's extraction after its final ECO; it was not signed off, and
+its top was not built (record 043).
