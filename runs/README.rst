@@ -62,6 +62,8 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 041   rf_top       sign-off run     +3.5      0         +6.5      0         0     1,984
 042   rf_top       sign-off run     +2.4      0         +7.3      0         0     1,993
 043   rf_partition final (ECO)      +13.0     0         +5.6      0         0     4,270
+044   rf_partition sign-off run     +13.0     0         +5.6      0         0     4,270
+044   rf_top       sign-off run     +5.6      0         +3.8      0         0     1,993
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -120,4 +122,6 @@ floorplan on the partition views with the clock derate in their checks,
 and both levels end in SIGNOFF PASS again (record 042). Run 043 rebuilt the partition
 from its clock tree on with the tree's single-load stages taken out, and
 gives the flow's extraction after its final ECO; it was not signed off, and
-its top was not built (record 043).
+its top was not built (record 043). Run 044 ran ``make signoff``
+from an empty build folder on the flow of run 043; its partition equals run
+043's, and both levels end in SIGNOFF PASS (record 044).

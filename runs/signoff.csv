@@ -4,33 +4,33 @@ rf_partition,bench_reads_per_cycle,6
 rf_partition,bench_window_end_ns,2018.1
 rf_partition,bench_window_start_ns,842.1
 rf_partition,bench_writes_per_cycle,3
-rf_partition,cell_area_um2,4277.25
+rf_partition,cell_area_um2,4270.47
 rf_partition,core_area_um2,10165.2
 rf_partition,die_area_um2,10791.5
 rf_partition,excepted_endpoints,0
 rf_partition,exceptions,2
-rf_partition,hold_slack_ns,0.006244
+rf_partition,hold_slack_ns,0.005611
 rf_partition,period_ns,1.176
-rf_partition,power_mw,25.2974
-rf_partition,setup_slack_ns,0.004858
+rf_partition,power_mw,25.3049
+rf_partition,setup_slack_ns,0.013044
 rf_partition,synth_cells,24181
 rf_partition,timed_endpoints,19670
-rf_partition,wire_length_um,286069
+rf_partition,wire_length_um,285717
 rf_top,bench_cycles,1789
 rf_top,bench_reads_per_cycle,6
 rf_top,bench_window_end_ns,2018.1
 rf_top,bench_window_start_ns,842.1
 rf_top,bench_writes_per_cycle,3
-rf_top,cell_area_um2,1992.79
+rf_top,cell_area_um2,1993.29
 rf_top,core_area_um2,79788.1
 rf_top,die_area_um2,79825.4
 rf_top,excepted_endpoints,2484
 rf_top,exceptions,14
-rf_top,hold_slack_ns,0.007327
+rf_top,hold_slack_ns,0.003837
 rf_top,max_delays_ns,11.176
 rf_top,period_ns,1.176
-rf_top,power_mw,160.35
-rf_top,setup_slack_ns,0.002425
+rf_top,power_mw,160.292
+rf_top,setup_slack_ns,0.005553
 rf_top,synth_cells,9230
 rf_top,timed_endpoints,11651
-rf_top,wire_length_um,387976
+rf_top,wire_length_um,384949
