@@ -525,10 +525,17 @@ insertion delay and skew through the hierarchy are not changed by it. The
 
 Each partition timing view is written at one corner, in a session of its
 own, from the routed block with its extracted parasitics, a sharp edge at
-the clock pin and no driving cells at the ports. Its setup and hold checks
-at the inputs are scalars. Each is made larger by 5% of the block's latest
-internal clock latency at that corner, since the model leaves that clock
-path without the derate, and each hold check also by how much later the
-latest internal clock arrives behind an 80-ps edge at the clock pin, the
-slowest edge that the view admits; a slow edge makes setup at the inputs
-easier, so the setup checks keep the sharp one.
+the clock pin and no driving cells at the ports. A slow edge at a data
+input delays the first cells inside, which makes setup harder and hold
+easier, and a slow edge at the clock pin delays the internal clock, which
+does the reverse. Each setup check at an input is therefore a table over
+the edge at that pin, from its value with a sharp edge to its value behind
+80 ps, the slowest edge that the view admits, taken from a second model
+written with every data input at 80 ps; the top's timer interpolates at
+the edge it computes. The hold checks are scalars with a sharp data edge.
+Each check is made larger by 5% of the block's latest internal clock
+latency at that corner, since the model leaves that clock path without
+the derate, and each hold check also by how much later the latest
+internal clock arrives behind an 80-ps edge at the clock pin. The output
+arcs are taken with a sharp clock edge, so that the view launches the
+outputs a little early (about 10 ps at FF behind a 54-ps edge).

@@ -52,8 +52,91 @@ report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name ${name}_$corner $::env(VIEW_DIR)/${name}_$corner.lib
 
-# The model's setup and hold at the inputs are scalars, taken with sharp
-# edges at the pins. The top of run 026 drove the far partitions' result
+# The model's setup and hold checks at the inputs are scalars, taken at the
+# edge that each input has in this session, and a slower data edge delays
+# the first cell inside: in run 044 flat timing missed setup by 4.4 ps at
+# u_partition_0/rst_n, whose HB4xp67 took 77.9 ps alone behind a sharp
+# edge, 86.7 ps behind 40 ps and 99.8 ps behind 80 ps, where the top met
+# it by the view. A slow data edge makes setup harder and hold easier, so a
+# second model is written with every data input at the 80 ps that the
+# view admits (its max_transition, below). Each setup check becomes a table
+# over the data edge, from its sharp-edge value at 0 ps to its value at 80
+# ps, between which the top's timer interpolates; the hold checks keep the
+# sharp edge.
+set data_inputs [all_inputs -no_clocks]
+set_input_transition 80 $data_inputs
+set slow_data_view $::env(VIEW_DIR)/${name}_${corner}_slow_data.lib
+write_timing_model -library_name ${name}_$corner $slow_data_view
+set_input_transition 0 $data_inputs
+
+# values of each setup_rising check in the order of the file, keyed by pin
+proc setup_values {path} {
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    set found {}
+    set pin ""
+    set check ""
+    foreach line $lines {
+        if {[regexp {^\s*pin\(\"?([^")]+)\"?\)} $line -> pin]} {
+            set check ""
+        } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
+            set check $type
+        } elseif {$check eq "setup_rising" && [regexp {^\s*values\("([^"]*)"\);\s*$} $line -> value]} {
+            lappend found [list $pin $value]
+        }
+    }
+    return $found
+}
+set slow_setup [setup_values $slow_data_view]
+file delete $slow_data_view
+set view_file $::env(VIEW_DIR)/${name}_$corner.lib
+set handle [open $view_file]
+set lines [split [read $handle] \n]
+close $handle
+set output {}
+set pin ""
+set check ""
+set taken 0
+set largest 0.0
+foreach line $lines {
+    if {[regexp {^\s*pin\(\"?([^")]+)\"?\)} $line -> pin]} {
+        set check ""
+    } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
+        set check $type
+    } elseif {$check eq "setup_rising" && [regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head value tail]} {
+        lassign [lindex $slow_setup $taken] slow_pin slow_value
+        if {$slow_pin ne $pin || ![string is double -strict $slow_value] || ![string is double -strict $value]} {
+            utl::error FLW 989 "write_views: setup check $taken at pin $pin has no match in the slow-edge model ($slow_pin $slow_value)"
+        }
+        set largest [expr {max($largest, $slow_value - $value)}]
+        set indent [string range $head 0 [expr {[string first values $head] - 1}]]
+        lappend output "${indent}index_1(\"0, 80\");"
+        set line "$head$value, $slow_value$tail"
+        incr taken
+    } elseif {$check eq "setup_rising"} {
+        regsub {_constraint\(scalar\)} $line {_constraint(rf_data_edge)} line
+    }
+    if {![info exists template_written] && [regexp {^\s*lu_table_template\(} $line]} {
+        lappend output "  lu_table_template(rf_data_edge) \{" \
+            "    variable_1 : constrained_pin_transition;" "    index_1(\"0, 80\");" "  \}"
+        set template_written 1
+    }
+    lappend output $line
+}
+if {![info exists template_written]} {
+    utl::error FLW 927 "write_views: no table template in $view_file to put the data-edge template beside"
+}
+if {!$taken || $taken != [llength $slow_setup]} {
+    utl::error FLW 990 "write_views: $taken setup checks in $view_file against [llength $slow_setup] in the slow-edge model"
+}
+set handle [open $view_file w]
+puts -nonewline $handle [join $output \n]
+close $handle
+utl::info FLW 926 [format "write_views: %d setup checks made tables over the data edge, up to %.1f ps larger at 80 ps" $taken $largest]
+
+# The model's checks at the inputs hold for edges up to 80 ps at the pins,
+# the tables' end above. The top of run 026 drove the far partitions' result
 # pins at up to 593 ps, where flat timing found 190 ps more delay than the
 # view. Each input pin gets a max_transition of 80 ps, so that the top's
 # repair holds its slews where the view is valid.
@@ -165,11 +248,16 @@ foreach line $lines {
         set check ""
     }
     if {$check ne "" && [regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head value tail]} {
-        if {![string is double -strict $value]} {
-            utl::error FLW 945 "write_views: $check constraint '$value' is not a scalar in $view"
-        }
         set margin [expr {$check eq "hold_rising" ? $clock_margin + $hold_edge : $clock_margin}]
-        set line "$head[format %.5f [expr {$value + $margin}]]$tail"
+        set values {}
+        foreach item [split $value ,] {
+            set item [string trim $item]
+            if {![string is double -strict $item]} {
+                utl::error FLW 945 "write_views: $check constraint '$value' is not a list of numbers in $view"
+            }
+            lappend values [format %.5f [expr {$item + $margin}]]
+        }
+        set line "$head[join $values {, }]$tail"
         incr changed
     }
     lappend output $line
