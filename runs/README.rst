@@ -64,6 +64,7 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 043   rf_partition final (ECO)      +13.0     0         +5.6      0         0     4,270
 044   rf_partition sign-off run     +13.0     0         +5.6      0         0     4,270
 044   rf_top       sign-off run     +5.6      0         +3.8      0         0     1,993
+045   rf_top       sign-off run     +3.1      0         +7.4      0         0     1,993
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -124,4 +125,7 @@ from its clock tree on with the tree's single-load stages taken out, and
 gives the flow's extraction after its final ECO; it was not signed off, and
 its top was not built (record 043). Run 044 ran ``make signoff``
 from an empty build folder on the flow of run 043; its partition equals run
-043's, and both levels end in SIGNOFF PASS (record 044).
+043's, and both levels end in SIGNOFF PASS (record 044). Run 045 rebuilt the top from its floorplan on
+views whose setup checks are tables over the data edge, on run 044's
+partition, and both levels end in SIGNOFF PASS with every project check
+passing (record 045).

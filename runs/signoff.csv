@@ -21,16 +21,16 @@ rf_top,bench_reads_per_cycle,6
 rf_top,bench_window_end_ns,2018.1
 rf_top,bench_window_start_ns,842.1
 rf_top,bench_writes_per_cycle,3
-rf_top,cell_area_um2,1993.29
+rf_top,cell_area_um2,1992.79
 rf_top,core_area_um2,79788.1
 rf_top,die_area_um2,79825.4
 rf_top,excepted_endpoints,2484
 rf_top,exceptions,14
-rf_top,hold_slack_ns,0.003837
+rf_top,hold_slack_ns,0.007385
 rf_top,max_delays_ns,11.176
 rf_top,period_ns,1.176
-rf_top,power_mw,160.292
-rf_top,setup_slack_ns,0.005553
+rf_top,power_mw,160.309
+rf_top,setup_slack_ns,0.003055
 rf_top,synth_cells,9230
 rf_top,timed_endpoints,11651
-rf_top,wire_length_um,384949
+rf_top,wire_length_um,382243
