@@ -30,3 +30,13 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Cells and macros at 54% utilization: core 67.23 x 151.2 um inside margins
+# of 1.08 and 2.16 um, die 69.39 x 155.52 um (10,791.5 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 10792.0

@@ -84,6 +84,17 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Two rows of three partitions at 54% utilization, channels under 10 um and
+# the band between the rows, east edge 1.5 times the north edge:
+# 230.688 x 346.032 um (79,825.4 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 79826.0
+
+# ----------------------------------------------------------------------------
 # Throughput
 # ----------------------------------------------------------------------------
 

@@ -271,6 +271,210 @@ close $handle
 utl::info FLW 947 [format "write_views: %d setup and hold constraints in %s made larger, setup by %.1f ps, hold by %.1f ps (%.1f ps of them for the clock edge)" \
     $changed [file tail $view] $clock_margin [expr {$clock_margin + $hold_edge}] $hold_edge]
 
+# ----------------------------------------------------------------------------
+# Output arcs over the clock edge
+# ----------------------------------------------------------------------------
+
+# The output arcs are written behind a sharp edge at the clock pin, where the
+# top's tree delivers 10 to 61 ps, and a slower edge makes every register's
+# clock later: in run 045 the views launched the outputs early and the top
+# read setup 16 ps better than with the real edge. Each table of a
+# clock-to-output arc becomes a table over the clock pin's edge (0 and 80
+# ps, the edge that the view admits) and the output load, from a model
+# written with a sharp edge and one with the clock pin at 80 ps, so that the
+# top's timer takes the arc at the edge that it computes.
+#
+# The model takes each arc from the latest path to its output, which the
+# top also uses for hold, where the earliest path counts: in run 045 the
+# fast view gave overflow[3] 226.4 ps, where its earliest path takes 218.4
+# ps, and the top read hold 12.7 ps better than flat timing. The fast view
+# is the one that the top's hold is judged by, so its delay tables are
+# moved down by each output's difference between its latest and earliest
+# arrival, rise and fall apart. The slow and typical views keep the latest
+# paths, which the top's setup is judged by. The arcs carry no derate (the
+# top derates them), so the difference is taken without derates, which
+# is why this is done last: the checks above are taken with them.
+unset_timing_derate
+
+# latest less earliest arrival at each output's driver, rise and fall
+proc output_spread {} {
+    set spread {}
+    set block [ord::get_db_block]
+    foreach port [all_outputs] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        set driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        foreach edge {rise fall} {
+            set late  [get_property $driver arrival_max_$edge]
+            set early [get_property $driver arrival_min_$edge]
+            if {[string is double -strict $late] && [string is double -strict $early]} {
+                dict set spread [get_full_name $port] $edge [expr {$late - $early}]
+            }
+        }
+    }
+    return $spread
+}
+
+set sharp_clock_view $::env(VIEW_DIR)/${name}_${corner}_sharp_clock.lib
+write_timing_model -library_name ${name}_$corner $sharp_clock_view
+set sharp_spread [output_spread]
+set_input_transition 80 [get_ports clk]
+set slow_clock_view $::env(VIEW_DIR)/${name}_${corner}_slow_clock.lib
+write_timing_model -library_name ${name}_$corner $slow_clock_view
+set slow_spread [output_spread]
+set_input_transition 0 [get_ports clk]
+set early_arcs [expr {$corner eq "fast"}]
+set largest_spread 0.0
+
+# tables of each clock-to-output arc in the order of the file:
+# pin, table kind, template, load index, values
+proc clock_arc_tables {path} {
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    set found {}
+    set pin ""
+    set type ""
+    set table ""
+    foreach line $lines {
+        if {[regexp {^\s*pin\(\"?([^")]+)\"?\)} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
+        } elseif {$type eq "rising_edge" && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\)} $line -> kind template]} {
+            set table [list $kind $template]
+        } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]*)"\);} $line -> index]} {
+            lappend table $index
+        } elseif {$table ne "" && [regexp {^\s*values\("([^"]*)"\);} $line -> value]} {
+            lappend found [list $pin {*}$table $value]
+            set table ""
+        }
+    }
+    return $found
+}
+set sharp_clock_tables [clock_arc_tables $sharp_clock_view]
+set slow_clock_tables  [clock_arc_tables $slow_clock_view]
+file delete $sharp_clock_view $slow_clock_view
+if {[llength $sharp_clock_tables] != [llength $slow_clock_tables]} {
+    utl::error FLW 904 "write_views: [llength $sharp_clock_tables] clock-to-output tables in the sharp-clock model against [llength $slow_clock_tables] at 80 ps"
+}
+
+set view_file $::env(VIEW_DIR)/${name}_$corner.lib
+set handle [open $view_file]
+set lines [split [read $handle] \n]
+close $handle
+set output {}
+set templates {}
+set pin ""
+set type ""
+set taken 0
+set largest 0.0
+set skip 0
+foreach line $lines {
+    if {[regexp {^\s*pin\(\"?([^")]+)\"?\)} $line -> pin]} {
+        set type ""
+    } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
+    } elseif {$type eq "rising_edge" && [regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\)} $line -> indent kind template]} {
+        lassign [lindex $sharp_clock_tables $taken] sharp_pin sharp_kind sharp_template sharp_index sharp_value
+        lassign [lindex $slow_clock_tables $taken] slow_pin slow_kind slow_template slow_index slow_value
+        if {"$sharp_pin $sharp_kind $sharp_template" ne "$pin $kind $template"
+                || "$slow_pin $slow_kind $slow_template" ne "$pin $kind $template"} {
+            utl::error FLW 905 "write_views: arc table $taken ($pin $kind) has no match in the models without derates ($sharp_pin $sharp_kind, $slow_pin $slow_kind)"
+        }
+        dict set templates $template 1
+        set line "$indent$kind\(rf_clock_edge_$template\) \{"
+        set table_indent "$indent  "
+        set skip 1
+        incr taken
+    } elseif {$skip && [regexp {^\s*index_1\("([^"]*)"\);} $line -> index]} {
+        if {[string map {" " ""} $index] ne [string map {" " ""} $slow_index]
+                || [string map {" " ""} $index] ne [string map {" " ""} $sharp_index]} {
+            utl::error FLW 906 "write_views: load index of $pin $kind differs in the models without derates"
+        }
+        lappend output "${table_indent}index_1(\"0, 80\");" "${table_indent}index_2(\"$index\");"
+        continue
+    } elseif {$skip && [regexp {^\s*values\("([^"]*)"\);} $line -> value]} {
+        set sharp [split [string map {" " ""} $sharp_value] ,]
+        set slow  [split [string map {" " ""} $slow_value] ,]
+        if {[llength $sharp] != [llength $slow]} {
+            utl::error FLW 907 "write_views: $pin $kind has [llength $sharp] values against [llength $slow] in the slow-clock model"
+        }
+        foreach fast_item $sharp slow_item $slow {
+            if {![string is double -strict $fast_item] || ![string is double -strict $slow_item]} {
+                utl::error FLW 908 "write_views: $pin $kind values '$sharp_value' are not numbers"
+            }
+            if {[string match cell_* $kind]} {
+                set largest [expr {max($largest, $slow_item - $fast_item)}]
+            }
+        }
+        if {$early_arcs && [string match cell_* $kind]} {
+            set edge [expr {$kind eq "cell_rise" ? "rise" : "fall"}]
+            if {![dict exists $sharp_spread $pin $edge] || ![dict exists $slow_spread $pin $edge]} {
+                utl::error FLW 915 "write_views: no earliest arrival at the driver of $pin"
+            }
+            set sharp_shift [dict get $sharp_spread $pin $edge]
+            set slow_shift  [dict get $slow_spread $pin $edge]
+            if {$sharp_shift < 0.0 || $slow_shift < 0.0 || max($sharp_shift, $slow_shift) > 50.0} {
+                utl::error FLW 916 [format "write_views: %s %s spread of %.1f and %.1f ps" $pin $edge $sharp_shift $slow_shift]
+            }
+            set largest_spread [expr {max($largest_spread, $sharp_shift, $slow_shift)}]
+            set moved {}
+            foreach item $sharp {
+                lappend moved [format %.5f [expr {$item - $sharp_shift}]]
+            }
+            set sharp $moved
+            set moved {}
+            foreach item $slow {
+                lappend moved [format %.5f [expr {$item - $slow_shift}]]
+            }
+            set slow $moved
+        }
+        lappend output "${table_indent}values(\"[join $sharp {, }]\", \\" "${table_indent}       \"[join $slow {, }]\");"
+        set skip 0
+        continue
+    }
+    lappend output $line
+}
+if {!$taken || $taken != [llength $slow_clock_tables]} {
+    utl::error FLW 909 "write_views: $taken clock-to-output tables in $view_file against [llength $slow_clock_tables] in the slow-clock model"
+}
+
+# a two-dimensional template beside each load template that the arcs use
+set result {}
+foreach line $output {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template] && [dict exists $templates $template]} {
+        set load_index ""
+        foreach other $output {
+            if {[regexp "^\\s*lu_table_template\\($template\\)" $other]} {
+                set inside 1
+            } elseif {[info exists inside] && $inside && [regexp {^\s*index_1\("([^"]*)"\);} $other -> load_index]} {
+                break
+            }
+        }
+        unset -nocomplain inside
+        if {$load_index eq ""} {
+            utl::error FLW 910 "write_views: template $template has no load index"
+        }
+        lappend result "  lu_table_template(rf_clock_edge_$template) \{" \
+            "    variable_1 : input_net_transition;" \
+            "    variable_2 : total_output_net_capacitance;" \
+            "    index_1(\"0, 80\");" "    index_2(\"$load_index\");" "  \}"
+        dict unset templates $template
+    }
+    lappend result $line
+}
+if {[dict size $templates]} {
+    utl::error FLW 914 "write_views: no template found for [dict keys $templates]"
+}
+set handle [open $view_file w]
+puts -nonewline $handle [join $result \n]
+close $handle
+utl::info FLW 913 [format "write_views: %d clock-to-output tables made tables over the clock edge, up to %.1f ps later at 80 ps" $taken $largest]
+if {$early_arcs} {
+    utl::info FLW 917 [format "write_views: delays taken from the earliest paths, up to %.1f ps below the latest" $largest_spread]
+}
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
     write_verilog $::env(VIEW_DIR)/$name.v

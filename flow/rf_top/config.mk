@@ -126,6 +126,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_balance.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# The layer values of set_rc.tcl are fitted means. On the nets longer than
+# 40 um of run 045, one in ten had 16% more capacitance extracted than the
+# fit gives, and the worst core-reset path still read 19 ps worse extracted
+# than estimated (record 046), so repair before routing keeps 15 ps.
+export SETUP_SLACK_MARGIN     = 15
 export PARTITION_VIEWS
 
 # ----------------------------------------------------------------------------

@@ -93,6 +93,15 @@ top-final: top-route
 # Checks
 # ----------------------------------------------------------------------------
 
+# Layer values for set_rc.tcl, fitted to the extraction of the routed
+# database before the final ECO (printed, not written into the flow)
+.PHONY: top-fit-rc
+top-fit-rc:
+	FIT_ODB=$(TOP_RESULTS)/6_1_fill.odb FIT_OUT=$(TOP_BUILD)/fit_rc_lengths.txt \
+	FIT_SPEF=$(TOP_BUILD)/fit_rc.spef FIT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    $(OPENROAD) -no_init -exit flow/rf_top/fit_rc.tcl
+	/usr/bin/python3 flow/rf_top/fit_rc.py $(TOP_BUILD)/fit_rc_lengths.txt $(TOP_BUILD)/fit_rc.spef
+
 top-early:
 	signoff run signoff/rf_top.toml --early $(TOP_RESULTS)/3_place.odb \
 	    --out build/signoff_early_top
