@@ -9,10 +9,10 @@ Dugite-RF Design Review
 1 Scope
 =======
 
-The plan was reviewed twice before design work, against the requirements
-only, by engineers who had no part in it. Each finding below has its failing
-case, the fix, and the test or run that covers it. A cover named "planned"
-has not run yet.
+The plan was reviewed twice before design work by reviewers who had no part
+in it and were given the requirements and the plan alone. Each finding below
+has its failing case, the fix, and the test or run that covers it. A cover
+named "planned" has not run yet.
 
 2 Findings
 ==========

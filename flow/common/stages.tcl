@@ -24,7 +24,9 @@
 
 # Hash of the previous stage's hash and the inputs, by sha1sum on a scratch
 # file: tcllib's sha1 took 200 s for the partition's GDS. The digest is the
-# same as sha1::sha1 -hex over the same bytes.
+# same as sha1::sha1 -hex over the same bytes. Comment lines of scripts,
+# makefiles and constraints are left out, so that a stage is not redone
+# for a comment.
 proc stage_hash {previous inputs} {
     set scratch [file tempfile path]
     fconfigure $scratch -translation binary
@@ -37,7 +39,15 @@ proc stage_hash {previous inputs} {
         }
         puts -nonewline $scratch "\n$input\n"
         set handle [open $input rb]
-        fcopy $handle $scratch
+        if {[file extension $input] in {.mk .tcl .sdc .txt}} {
+            foreach line [split [read $handle] \n] {
+                if {[string index [string trimleft $line] 0] ne "#"} {
+                    puts -nonewline $scratch "$line\n"
+                }
+            }
+        } else {
+            fcopy $handle $scratch
+        }
         close $handle
     }
     close $scratch

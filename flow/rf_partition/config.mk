@@ -68,11 +68,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 1000000
 # Synthesis at BUFFER_DEPTH 4 gave 5,488 um2 of cells and macros (3,653 +
 # 8 x 229.3), so the core is 10,163 um2 at 54%. The block's east edge is 1.5
 # times its north edge, with three partitions across and two up around the
-# 20-um band, which makes a partition about 2.2 times as tall as it is wide.
-# The core is 67.23 x 151.2 um (1,245 sites, 560 rows, a height of 70
+# top's 30-um band, which makes a partition about 2.2 times as tall as it is
+# wide. The core is 67.23 x 151.2 um (1,245 sites, 560 rows, a height of 70
 # periods of 2.16 um for the macro slots), 53.99%, inside a margin of 1.08 um
 # east and west and 2.16 um north and south. The die is 69.39 x 155.52 um,
-# so the block is 331.04 um high and, with 6.26-um channels, 220.69 um wide.
+# and the top that holds six of them is 230.688 x 346.032 um, with channels
+# of 8.80 and 9.23 um between the columns.
 export DIE_AREA  = 0 0 69.39 155.52
 export CORE_AREA = 1.08 2.16 68.31 153.36
 
