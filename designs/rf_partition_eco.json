@@ -1,0 +1,54 @@
+{
+  "top": "rf_partition",
+  "files": [
+    "build/eco/src/rtl/rf_partition.v",
+    "build/eco/src/rtl/rf_bank.v",
+    "build/eco/src/rtl/rf_write_buffer.v",
+    "build/eco/src/rtl/rf_sram.v",
+    "build/eco/src/rtl/rf_clock_gate.v",
+    "build/eco/src/rtl/rf_remap.v"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "rf_tb",
+    "files": [
+      "build/eco/src/rtl/rf_top.v",
+      "build/eco/src/rtl/rf_frame.v",
+      "build/eco/src/rtl/rf_predicates.v",
+      "build/eco/src/rtl/rf_destination.v",
+      "build/eco/src/rtl/rf_stall.v",
+      "build/eco/src/rtl/rf_apb.v",
+      "build/eco/src/rtl/rf_debug.v",
+      "build/eco/src/rtl/rf_sync.v",
+      "build/eco/src/rtl/rf_reset_sync.v",
+      "build/eco/src/tb/rf_model.sv",
+      "build/eco/src/tb/rf_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_partition_0",
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=conflict",
+      "+test=forward",
+      "+test=remap",
+      "+test=loop",
+      "+test=debug",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=hold",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco/src/tb/rf_model.sv",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rf_partition/config.mk", "sdc": ["flow/rf_partition/rf_partition.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
