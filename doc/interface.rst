@@ -184,9 +184,10 @@ register is discarded.
 4.2 Stall contract
 ------------------
 
-``req_stall`` is high while a write buffer is at its threshold, while the
-rows are cleared after a core reset, while ``rst_n`` is asserted, and during
-a debug access. The core must follow this contract:
+``req_stall`` is high while a write buffer is at its threshold (section 4.3),
+while the rows are cleared after a core reset, while ``rst_n`` is asserted,
+and during a debug access. The contract below holds in both revisions
+(section 4.3). The core must follow it:
 
 * In a cycle that follows a cycle with ``req_stall`` high, the core presents
   no request, no slot destination, no result and no branch command. Such a
@@ -209,12 +210,38 @@ cycles.
 Each partition keeps its own copy of the register file in four banks, bank
 ``number[1:0]``. A bank writes one result a cycle into its macros and keeps the
 others in a write buffer of ``BUFFER_DEPTH`` (4) entries plus a skid of 5. A
-bank raises its stall flag when its buffer holds ``BUFFER_DEPTH`` entries, and
-``req_stall`` is the OR of the flags. With results spread so that no bank gets
-more than one result in a cycle, no buffer grows and the block sustains six
-reads and three writes in every cycle. Results that still find no free entry
-are lost, those of the higher buses first, and set the bank's flag in
-``RF_OVERFLOW``. Under the contract this cannot happen.
+bank raises its stall flag when its buffer holds the threshold number of
+entries or more, and ``req_stall`` is the OR of the flags. With results spread
+so that no bank gets more than one result in a cycle, no buffer grows and the
+block sustains six reads and three writes in every cycle.
+
+The block is delivered in a base and an ECO revision, which differ only in
+the banks' back-pressure. The differences are listed below, with the values
+at ``BUFFER_DEPTH`` 4 in parentheses.
+
+============================ =========================== ===========================
+Item                         Base revision               ECO revision
+============================ =========================== ===========================
+threshold (entries held)     ``BUFFER_DEPTH`` (4)        ``BUFFER_DEPTH`` - 3 (1)
+peak occupancy under the     ``BUFFER_DEPTH`` + 5 (9)    ``BUFFER_DEPTH`` + 2 (6)
+stall contract
+macro write while the flag   lowest new result, then the oldest buffered result;
+is high                      oldest buffered result      new results are buffered
+============================ =========================== ===========================
+
+In the ECO revision a bank whose flag is high writes its oldest buffered
+result ahead of new results, which all enter the buffer in bus order, so the
+buffer drains while results arrive. ``req_stall`` therefore rises earlier and
+falls sooner. For example, at depth 4 two results for one bank presented in
+cycle t, with its buffer empty, raise ``req_stall`` only in cycle t+2 in the
+ECO revision and not at all in the base revision. Operand values, the
+ordering rules of section 7 and the debug access are the same in both
+revisions.
+
+Results that still find no free entry are lost, those of the higher buses
+first, and set the bank's flag in ``RF_OVERFLOW``. Under the contract this
+cannot happen. In the ECO revision a result on bus 0 can also be lost while
+the flag is high, because it then enters the buffer.
 
 4.4 Predicates and loop status
 ------------------------------
@@ -309,6 +336,10 @@ for P waits in the buffer                      the newer value is read
 result for P drains from the buffer at the     the read returns the youngest
 edge that captures a read address of P         value (youngest buffer entry,
                                                then the drained one)
+results for P while the bank's flag is high    each enters the buffer behind
+(ECO revision)                                 the older ones and reaches the
+                                               macro in the order presented;
+                                               the youngest value is read
 two predicate writes to one physical number    higher write number wins
 predicate write and loop command on the        the loop command's PR63 wins
 physical number of PR63 in one cycle

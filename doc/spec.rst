@@ -162,9 +162,9 @@ one cycle.
 4.3 Stall flag and skid
 -----------------------
 
-The bank's stall flag is registered and is high when the occupancy after the
-edge is ``BUFFER_DEPTH`` or more, and during the row clear. The top ORs the 24
-flags into ``req_stall``. The stall loop is two cycles long, so a bank can
+In the base revision the bank's stall flag is registered and is high when
+the occupancy after the edge is ``BUFFER_DEPTH`` or more, and during the row
+clear. The top ORs the 24 flags into ``req_stall``. The stall loop is two cycles long, so a bank can
 gain two entries at the edge that crosses the threshold and at each of the two
 edges after it: the skid of 5 entries above ``BUFFER_DEPTH`` absorbs them. A
 result that finds no free entry is lost and raises the bank's ``overflow``
@@ -173,11 +173,71 @@ pulse.
 4.4 Functional ECO
 ------------------
 
-The ECO revision raises the flag at ``BUFFER_DEPTH`` - 3 entries, and while
-the bank's flag is high the head takes the write port ahead of new results,
-so all of them enter the buffer. Its bound is ``BUFFER_DEPTH`` + 2 entries.
-The base buffer already has a load path from every bus into every entry, so
-the ECO changes only the bank's control.
+The ECO revision lowers the stall threshold by three entries and gives the
+buffer head the write port while the bank is at or above it. It changes the
+bank's control alone. The write buffer, its ports and the macros are those of
+the base revision, because the base buffer already loads every entry from any
+bus.
+
+The two revisions of the bank differ as listed below.
+
+======================= ============================== ==============================
+Item                    Base revision                  ECO revision
+======================= ============================== ==============================
+stall threshold         ``BUFFER_DEPTH`` entries       ``BUFFER_DEPTH`` - 3 entries
+write port at or above  lowest new result, then the    valid buffer head
+the threshold           valid head
+results buffered at or  all but the lowest bus's       all
+above the threshold
+peak occupancy          ``BUFFER_DEPTH`` + 5           ``BUFFER_DEPTH`` + 2
+added register          none                           ``head_first``
+======================= ============================== ==============================
+
+In the ECO revision the write port takes, in this order of priority:
+
+1. the row clear after reset (section 6),
+2. the buffer head, when ``head_first`` is set and the head is valid,
+3. the result of the lowest bus that carries one for the bank, when
+   ``head_first`` is clear,
+4. the buffer head, when it is valid.
+
+``head_first`` is cleared by the core reset and loads at every edge the
+threshold compare of the stall flag (occupancy after the edge at least
+``BUFFER_DEPTH`` - 3). It leaves out the flag's row-clear term, so the row
+clear keeps the port. The stall flag still drives ``bank_stall`` and the
+top's OR. While ``head_first`` is set, every new result for the bank enters
+the buffer in bus order. An invalid head is dropped as in section 4.1, and
+the port is then idle for the cycle. The head written to the macro clears no
+entry (section 4.2), because every entry behind it is younger, so the
+forwarding order of section 3.3 holds unchanged.
+
+The peak follows from the stall loop of section 4.3. Outside the row clear a
+bank gains at most two entries at an edge in either revision. In the base
+revision one of three results takes the port. In the ECO revision with
+``head_first`` set, three results enter and one entry leaves the head, because
+the occupancy is then at least the threshold, which is at least one. Before
+the crossing edge the occupancy is at most ``BUFFER_DEPTH`` - 4, and it gains
+at most two entries at that edge and at each of the two after it, which gives
+``BUFFER_DEPTH`` + 2. Three of the five skid entries stay free, and no result
+is lost under the stall contract. The bank model of section 11 checks this
+bound in the ECO revision at depth 4 with three buses.
+
+The threshold and the peak at the accepted depths are listed below.
+
+============== ======= ============= ========
+BUFFER_DEPTH   Entries ECO threshold ECO peak
+============== ======= ============= ========
+4              9       1             6
+8              13      5             10
+12             17      9             14
+============== ======= ============= ========
+
+At depth 4 the flag rises with the first buffered result. Below depth 4 the
+threshold would be zero, the flag would never fall and ``head_first`` could
+meet an empty buffer, so the ECO revision needs a depth of at least 4. When no
+bank gets more than one result in a cycle, every result takes the port, no
+buffer grows and ``head_first`` stays clear, so the sustained rate of the base
+revision holds at every depth from 4 to 12.
 
 5 Top
 =====
