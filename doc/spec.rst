@@ -496,6 +496,15 @@ die grows with it to keep its shape. Over the partitions, where M6 and M7
 carry only the buses, global routing keeps 10% of their capacity for
 detailed routing instead of the platform's 25%.
 
+The buses run side by side on M4 and M6, so their wires carry more
+coupling than the platform's mean layer values, which are taken from small
+blocks. The top's estimates before detailed routing therefore use layer
+values fitted to the extraction of a routed top: per um, 0.228 fF on M4,
+0.222 fF on M6 and 0.111 fF on M7, against the platform's 0.189, 0.176
+and 0.147 fF, with the vias' resistance (record 046). On the nets longer
+than 40 um, one in ten still extracts 16% more capacitance than the fit
+gives, so repair before detailed routing keeps 15 ps of setup margin.
+
 Pins follow the data flow. Result buses and operands are on the east edge,
 centred on the band, and requests, stall and predicates on the north edge over
 the partition columns that use them. The branch unit's commands enter at the
@@ -596,6 +605,11 @@ the edge it computes. The hold checks are scalars with a sharp data edge.
 Each check is made larger by 5% of the block's latest internal clock
 latency at that corner, since the model leaves that clock path without
 the derate, and each hold check also by how much later the latest
-internal clock arrives behind an 80-ps edge at the clock pin. The output
-arcs are taken with a sharp clock edge, so that the view launches the
-outputs a little early (about 10 ps at FF behind a 54-ps edge).
+internal clock arrives behind an 80-ps edge at the clock pin. Each
+clock-to-output arc is a table over the edge at the clock pin (0 and 80
+ps) and the output load, from a second pair of models written without
+derates, since the top derates the arcs itself. A model takes each arc from
+the latest path to its output, so the fast view's delays are moved down by
+each output's difference between its latest and earliest arrival, rise
+and fall apart: the fast view serves the top's hold, and the slow view,
+which keeps the latest paths, its setup.
