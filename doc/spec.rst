@@ -247,7 +247,8 @@ the core reset from the top's synchronizer.
 
 After the core reset each bank writes zero with correct parity into its rows
 0 to 63, one row a cycle, with its flag high. The partition reports
-``init_busy`` until the last row is written.
+``init_busy`` until the last row is written. The order in which a bank
+clears its rows is not visible at the ports.
 
 7 Debug access
 ==============

@@ -54,6 +54,44 @@ twelve. The read_reset sweep therefore runs at the end of the core_reset run
 and is not listed as a run of its own. It can still be started alone with
 ``+test=read_reset``.
 
+1.1 Partition bench
+-------------------
+
+A second bench (``tb/rf_partition_tb.sv``) drives one ``rf_partition`` at its
+own ports as the top does. Its ``stall`` input is the OR of the partition's
+bank flags, the core reset and a debug stall, results are presented in
+advance cycles only, and a debug access raises the stall, waits for
+``quiet`` and sends one ``debug_read`` pulse. The bench checks the rule of
+the debug read port (Dugite-RF Design Specification, section 7.2). In the
+third cycle after each ``debug_read``, ``debug_data`` and
+``debug_parity_error`` must hold the chosen word and the parity of the row as
+written. In every cycle from then until the third cycle after the next
+``debug_read`` both must keep those values. Meanwhile the bench writes the
+row again, changes ``inject_parity``, makes a debug write to the row and
+changes ``debug_index`` and ``debug_word``. A core reset clears the flag, so
+it ends the comparison until the next capture. Core resets fall before,
+between and after the read's pulse and its capture, and ``overflow`` must
+stay low.
+
+The top's bench cannot make this check. At the top's ports the flag is seen
+only through ``RF_DEBUG_RSTATUS``, which loads in the capture cycle, and the
+sign-off's design check fails a bench that refers to a signal inside the
+design. The partition bench is an extra bench of the partition's sign-off
+configuration with seeds 1 to 3, which counts for coverage and mutants but
+not at a release. Each run makes about 55 captures, 23 to 30 of them with a
+parity error, and compares about 1,800 held cycles. A run fails with fewer
+than five captures with a parity error or with no held cycle in which the
+row had changed.
+
+The check was seen to fail twice on purpose, outside the repository. With
+``debug_parity_error`` cleared in every cycle but the capture, in a copy of
+the RTL, all three seeds failed (first error in seed 1: ``debug_data
+00021c84 debug_parity_error 0 changed from 00021c84 1 before the next
+debug_read``). With ``debug_data`` forced to its inverse for one cycle of a
+hold in a copy of the bench, seed 1 failed with 16 errors, since the
+simulator keeps the forced value until the next capture. Both pass on the
+RTL.
+
 2 Results
 =========
 
@@ -69,6 +107,28 @@ reads and 3.000 writes per cycle. ``signoff run --only coverage`` gave 99.6%
 of lines and 99.1% of branches on ``rf_partition``, and 98.0% and 97.4% on
 ``rf_top``.
 
+``signoff run --only lock,design,bench,mutants,coverage`` then ran on the
+partition before and after the partition bench was added, and on the top
+after it, all on unchanged RTL. The top's bench is unchanged, and the
+partition's draw stayed the same. The partition bench catches the mutant of
+the debug parity flag (``rtl/rf_partition.v`` line 567) in its seed 1 run.
+The table gives the figures.
+
+============== ===================== ===================== =================
+Level          Mutants before        Mutants after         Coverage
+============== ===================== ===================== =================
+rf_partition   30 of 30, 18 of 20    30 of 30, 19 of 20    99.6% lines,
+                                                           99.1% branches
+rf_top         same bench            30 of 30, 20 of 20    98.0% lines,
+                                                           97.4% branches
+============== ===================== ===================== =================
+
+The sign-off notes that only the design's own bench binds at a release. For
+the partition that bench alone still catches 18 of 20 in control logic,
+against a bar of 14. The coverage of the partition is the same with or
+without the partition bench, so every line that the partition bench
+reaches was already reached by the top's bench.
+
 3 Timing exceptions covered by the bench
 ========================================
 
@@ -81,17 +141,14 @@ in which the synchronizer releases, so the release never reaches the pin.
 4 Known gaps
 =============
 
-Two mutants of the partition survive, and neither can be seen at the ports
-of ``rf_top``:
-
-* ``banks[2].bank.clear_row[3]`` inverted changes only the order in which
-  one bank clears its rows. All 64 rows are still written in 64 cycles, and
-  no access is accepted during the clear.
-* ``debug_parity_error`` stuck at 0 outside its capture cycle shortens the
-  flag to one cycle. The debug logic samples it only in that cycle.
-
-Both would need a bench of the partition alone, which the project does not
-have.
+One mutant of the partition survives. ``banks[2].bank.clear_row[3]``
+inverted changes only the order in which one bank clears its rows: all 64
+rows are still written, one a cycle, and the clear ends in the same cycle.
+That order is not visible at any port, of the partition or of the top, as
+the specification states (Dugite-RF Design Specification, section 6). While
+the banks clear, their flags are set, so every cycle is held, requests are
+ignored and results wait in the buffers, and ``quiet`` stays low, so no
+debug read is made. The first advance cycle follows the last row.
 
 The top's whole sign-off run 032 drew a mutant of the top that survived
 (29 of 30 caught, 20 of 20 in control logic). The enable of the debug read's

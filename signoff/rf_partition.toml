@@ -23,6 +23,20 @@ lib   = "build/rf_partition/views/fakeregfile_64x64.lib"
 model = ["tb/fakeregfile_64x64.v"]
 
 # ----------------------------------------------------------------------------
+# Bench of the partition alone
+# ----------------------------------------------------------------------------
+
+# The debug read port holds its word and parity flag from the capture to the
+# next debug read. The top samples them only in the capture cycle, and the
+# top's bench may not look inside the design, so this rule is checked at the
+# partition's own ports.
+[[extra_bench]]
+top       = "rf_partition_tb"
+files     = ["tb/rf_partition_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
