@@ -415,21 +415,33 @@ test enable is ``scan_en``, so every register shifts.
 10 Sizes
 ========
 
-The sizes below are the plan's estimates. The first synthesis of the
-partition (flow synthesis at 1,176 ps, ``BUFFER_DEPTH`` 8) gave 32,563 cells,
-of them 4,584 buffers that ABC inserts, and 6,066 flops. A Yosys mapping of the
-same RTL gave 22,854 cells at depth 8 and 17,534 at depth 4. ``BUFFER_DEPTH``
-is therefore set to 4, the depth that comes nearest the planned 20,000 cells.
-The run table in ``runs/`` has the counts of every later synthesis.
+The plan estimated 20,000 cells a partition, 10,000 at the top and 130,000
+placed in the block. The first synthesis of the partition (flow synthesis
+at 1,176 ps, ``BUFFER_DEPTH`` 8) gave 32,563 cells, of them 4,584 buffers
+that ABC inserts, and 6,066 flops. A Yosys mapping of the same RTL gave
+22,854 cells at depth 8 and 17,534 at depth 4. ``BUFFER_DEPTH`` is
+therefore 4, the least depth that the architects accept, and the planned
+size is corrected to the measured one below rather than the design cut or
+padded.
 
-============== ============ =================================================
-Level          Cells        Main contents
-============== ============ =================================================
-rf_partition   20,000       4 buffers of 9 x 90 bits, select, pipeline
-rf_top         10,000       predicates, frame, base copies, destinations,
-                            APB, debug
-whole block    130,000      6 partitions, 48 macros
-============== ============ =================================================
+The table gives the measured counts. Logic cells are the synthesized cells
+without buffers and macros. Placed and routed counts leave out tap, filler
+and decap cells and include the clock tree, repair buffers and macros. The
+block counts each partition six times and the top's partition instances
+once.
+
+============== ======== =========== ======== ======== =====================
+Level          Logic    Synthesized Placed   Routed   Runs
+============== ======== =========== ======== ======== =====================
+rf_partition   20,795   24,189      23,941   25,949   044
+rf_top         8,340    9,236       13,790   14,107   046 (routed: 045)
+whole block    133,110  154,364     157,430  169,795  as above
+============== ======== =========== ======== ======== =====================
+
+The partition holds 4,608 flops and 8 macros, the top 1,570 flops. The top's
+placed count is larger than its synthesis because the input and output
+buffers of its ports and the buffers on its long bus wires are added at
+placement.
 
 11 Protocol models
 ==================
