@@ -209,16 +209,24 @@ run-images-routed: partition-image-routed
 include flow/checks/checks.mk
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+include flow/handoff.mk
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
-# Every level from its sources to GDS, the sign-off command on each, and the
-# project's own checks. Each part runs even if an earlier one fails, and the
-# target fails if any did. The figures of both runs go to runs/signoff.csv.
+# Every level from its sources to GDS and the base revision's hand-off
+# views, the sign-off command on each, and the project's own checks. Each
+# part runs even if an earlier one fails, and the target fails if any did.
+# The figures of both runs go to runs/signoff.csv.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory partition-views
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory handoff-base
 	@status=0; \
 	signoff run signoff/rf_partition.toml --record || status=1; \
 	signoff run signoff/rf_top.toml --record || status=1; \

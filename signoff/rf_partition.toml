@@ -108,3 +108,12 @@ reason = "scan flops replace the flops after the floorplan, and the chains are s
 what   = "unread_input"
 names  = ["sor[0]", "sor[1]", "sor[2]"]
 reason = "the rotating size is a multiple of eight, so the remap reads only sor[6:3]"
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The committed pin order against the one written from the routed database
+[[rebuilt]]
+committed = "doc/pins/rf_partition_pins.txt"
+built     = "build/handoff/base/rf_partition/rf_partition_pins.txt"

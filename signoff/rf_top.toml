@@ -116,6 +116,15 @@ stage  = "layout"
 reason = "scan flops replace the flops after the floorplan, and the top's chains 24 to 26 are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The committed pin order against the one written from the routed database
+[[rebuilt]]
+committed = "doc/pins/rf_top_pins.txt"
+built     = "build/handoff/base/rf_top/rf_top_pins.txt"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

@@ -162,7 +162,9 @@ close $handle
 # The top balances its own registers against this block's clock pin plus the
 # latency inside, so each timing view gets a file of that latency in ps from
 # the clock pin: min, mean and max of the registers and of the macro clock
-# pins, each midway between early and late as the port budgets take it.
+# pins, each midway between early and late as the port budgets take it. At
+# the top the macros are the partitions, read by their views, so that row
+# gives their clock pins.
 source /opt/signoff/sdc.tcl
 lassign [::clock_arrival::measure clk] clock_name register_pins register_means
 set register_times {}
@@ -171,7 +173,10 @@ dict for {pin corners} $register_pins {
 }
 set macro_times {}
 set macro_pins {}
-foreach pin [get_pins -hierarchical {*/rclk */wclk}] {
+foreach pin [get_pins -quiet -hierarchical {*/rclk */wclk */clk}] {
+    if {[get_property $pin is_hierarchical]} {
+        continue
+    }
     if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
         continue
     }
