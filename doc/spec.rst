@@ -546,8 +546,8 @@ at its corner.
 Inside a partition, rails on M1 and M2 climb to M5 straps 0.12 um wide, a pair
 every 4.32 um, which are the partition's supply pins. The macros' M4 bars join
 the M5 straps that cross them. At the top, M8 straps 1.6 um wide cross the
-whole die every 10.8 um, so each partition's M5 pins meet 14 or 15 straps of
-each net, and M9 straps 1.6 um wide run under the bump columns, one net every
+whole die in VDD and VSS pairs 1.0 um apart, a pair every 9.276 um, so each
+partition's M5 pins meet 16 or 17 straps of each net, and M9 straps 1.6 um wide run under the bump columns, one net every
 20 um. The first M8 strap is centred 2.8 um above the die's south edge, so
 that no strap covers a row's pin edge, and each stack of vias from M5 to M8
 holds six rows of cuts, which keeps its M6 pad under the 0.64 um that the deck
