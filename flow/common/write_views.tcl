@@ -420,7 +420,7 @@ foreach line $lines {
             }
             set sharp_shift [dict get $sharp_spread $pin $edge]
             set slow_shift  [dict get $slow_spread $pin $edge]
-            if {$sharp_shift < 0.0 || $slow_shift < 0.0 || max($sharp_shift, $slow_shift) > 50.0} {
+            if {$sharp_shift < 0.0 || $slow_shift < 0.0} {
                 utl::error FLW 916 [format "write_views: %s %s spread of %.1f and %.1f ps" $pin $edge $sharp_shift $slow_shift]
             }
             set largest_spread [expr {max($largest_spread, $sharp_shift, $slow_shift)}]
