@@ -92,6 +92,21 @@ hold in a copy of the bench, seed 1 failed with 16 errors, since the
 simulator keeps the forced value until the next capture. Both pass on the
 RTL.
 
+The same rule was then checked at the ports of all six partitions in a copy
+of the top's bench, through references to each partition's ``clk``,
+``rst_n``, ``debug_read``, ``debug_data`` and ``debug_parity_error``, with
+the core reset ending the comparison. On the RTL of commit 0d2f03e it passed
+in all twelve runs with 256 captures, 24 of them with a parity error, and
+185,446 held cycles compared. It failed the debug run when bit 5 of
+partition 3's ``debug_data`` was forced for three cycles, and it failed the
+debug, core_reset and apb_reset runs with the flag's capture enable stuck at
+1, which the top's bench passes. In the partition's mutants check this copy
+caught the mutant of line 567 (``debug_parity_error`` stuck at 0), so the
+top's bench alone would catch 19 of 20 in control logic instead of 18. The
+sign-off's design check rejects the copy (30 references inside the design),
+so the check is not part of the top's bench and the rule stays with the
+partition bench. The copy was not run on the netlists.
+
 2 Results
 =========
 
