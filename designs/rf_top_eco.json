@@ -31,14 +31,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=conflict",
-      "+test=forward",
+      "+test=conflict +then=eco_rise",
+      "+test=forward +then=eco_threshold",
       "+test=remap",
       "+test=loop",
       "+test=debug",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=hold",
+      "+test=hold +then=eco_head",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -206,3 +206,164 @@ handshake (``model/README.rst``). The bank model passes in both revisions.
 The handshake model found three faults in the first plan's handshake, which
 changed the specification (section 7.1) and became the D1 to D3 sweeps of the
 ``core_reset`` and ``apb_reset`` runs.
+
+6 ECO revision
+==============
+
+6.1 Bench
+---------
+
+The ECO revision is simulated on the copy of ``rtl/`` and ``tb/`` that ``make
+eco-sources`` patches. Its bench change (``eco/tb.patch``) adds an occupancy
+model of the four banks to the reference model, written from the design
+specification, sections 4.1 to 4.4, with the ECO revision's threshold of
+``BUFFER_DEPTH`` - 3 entries and its write port order. The model takes RR's
+results in every cycle, and the bench uses it in three ways:
+
+* In every cycle of every run ``req_stall`` must be high while the model
+  holds a bank flag, since nothing else lowers it. In the ECO runs below it
+  must also be low while the model holds none.
+* A result for which the model finds no free entry is left out of the
+  expected register contents and sets its bank's flag in ``RF_OVERFLOW``.
+  Under the stall contract no result may be lost. In the cycles that a run
+  forces on purpose the loss must be the one that the run expects.
+* The exact overflow shapes of the hold, core_reset and apb_reset runs and
+  the row-clear shapes of the core_reset run take their lost results from
+  the model, starting from the settled bank. In the ECO revision the head
+  drains from the first buffered entry on, so an overflow shape loses more
+  results than in the base revision (shape 0 loses buses 1 and 2 of its last
+  cycle, where the base revision loses bus 2 alone).
+
+The model's depth is given by ``+buffer_depth`` (4 unless given), and the
+shapes grow with it, so the patched bench runs at any depth from 4 to 12.
+
+6.2 Runs
+--------
+
+The ECO design files keep twelve runs, the most that the sign-off allows.
+Three runs take a second test after their own with ``+then``, as listed
+below. In these tests ``req_stall`` must equal the OR of the model's flags
+in every cycle.
+
+=============================== ==============================================
+Run                             Second test and what it shows
+=============================== ==============================================
+conflict, then eco_rise         Three results a cycle into one bank in every
+                                advance cycle from an empty buffer, so that
+                                results still arrive in the cycle in which the
+                                flag rises and in the next. No result may be
+                                lost, ``RF_OVERFLOW`` must stay 0 and the
+                                model's peak must stay within ``BUFFER_DEPTH``
+                                + 2 entries. At depth 4 each bank peaks at 6
+                                entries and takes 12 to 24 results in cycles
+                                in which its flag rose.
+forward, then eco_threshold     A bank filled one entry a cycle (bus 0 to the
+                                port, bus 1 to the buffer) to ``BUFFER_DEPTH``
+                                - 4 entries, kept there for six cycles and
+                                given one more entry. The flag must rise
+                                exactly once, at ``BUFFER_DEPTH`` - 3 entries.
+hold, then eco_head             A bank filled to one entry below its
+                                threshold, then results A and B, which leave B
+                                buffered and raise the flag, then one result
+                                a cycle for the bank for 70 cycles, held
+                                cycles included. Injection is switched on in
+                                one partition during the stream and off after
+                                it. B must read there with correct parity,
+                                since the head takes the port ahead of the
+                                stream, and the stream's register with wrong
+                                parity. A sweep follows with two results for
+                                one register in the buffer at once, at every
+                                tail position of every bank, read on every
+                                port.
+=============================== ==============================================
+
+Each ECO test, started alone with ``+test``, was seen to fail on the base
+revision's RTL with the patched bench, in a copy that printed every error.
+The errors are listed below. The first error of each is the same: in the
+ordering rules that start every run, ``req_stall`` is low in a cycle in
+which the model holds the flag of bank 0, which rises at one entry in the
+ECO revision and at four in the base revision. The errors of each run's own
+part follow it.
+
+============== ===================================================================
+Test           Errors on the base revision's RTL
+============== ===================================================================
+eco_rise       170: ``req_stall`` low with a bank flag of the model, results
+               that the model counts as lost and their values, a model peak
+               of 8 entries
+eco_threshold  15: ``bank 0: 0 stall runs where the flag should rise once, at
+               1 entries``, the same for banks 1 to 3
+eco_head       447: B read with ``opr_parity_error`` 1 on the injected
+               partition's port in all four banks (``port 1 index 84 (request
+               cycle 914): opr_parity_error 1, expected 0``), and
+               ``RF_DEBUG_RSTATUS`` and ``RF_PARITY_LOG`` to match
+============== ===================================================================
+
+The eco_head run shows the write order and not the threshold alone. A copy
+of the ECO RTL with ``head_first`` held at 0 fails eco_head on B's parity in
+all four banks, as the base revision does, and passes eco_threshold.
+
+6.3 Results
+-----------
+
+``signoff run --only lock,design,bench,mutants,coverage`` was run on both
+levels of the ECO revision. The ECO sign-off configurations are not in this
+repository yet, so each run used a copy of the base configuration in the
+build folder, which named the ECO design file and, for the partition, the
+partition bench of the patched copy. CI runs both configurations by name,
+so its ECO bench targets fail until they are added. Every run of both
+benches passed. The table gives the figures; the runs of the partition
+include the partition bench.
+
+============== ======================== ===================== =================
+Level          Mutants, first run       Mutants, final bench  Coverage
+============== ======================== ===================== =================
+rf_partition   28 of 30, 19 of 20       29 of 30, 19 of 20    99.6% lines,
+                                                              99.1% branches
+rf_top         30 of 30, 20 of 20       30 of 30, 20 of 20    98.0% lines,
+                                                              97.4% branches
+============== ======================== ===================== =================
+
+The first run, before the sweep of eco_head, left ``below_tail[6]`` inverted
+in bank 0's buffer alive, which the base revision's forward run catches. In
+the ECO revision a register rarely has two results in the buffer at once
+with the tail at the right slot. The sweep puts them there, and a copy of the
+ECO RTL with that mutation fails the eco_head run (``port 0 index 08 ...
+opr_data ...``) while conflict, forward, hold and random seed 2 pass on it.
+
+Two mutants of the partition survive in the ECO revision:
+
+* ``banks[2].bank.clear_row[3]`` inverted, as in the base revision
+  (section 4).
+* ``~head_valid`` stuck at 0 in ``pop`` of bank 2's buffer, so that an
+  invalidated head is never dropped. At depth 4 no input can reach it. A
+  buffered entry is invalidated only by a result written straight to the
+  macro, which happens only while ``head_first`` is clear, and ``head_first``
+  is clear exactly when the buffer is empty, because the threshold is one
+  entry. A copy of the ECO RTL with this mutation passes all twelve runs at
+  depth 4 and fails all twelve at depth 8, where the threshold is five
+  entries.
+
+6.4 Sustained rate at every depth
+---------------------------------
+
+``make check-depth`` runs the workload run at ``BUFFER_DEPTH`` 4, 8 and 12
+in the base sources and in the ECO revision's patched copy, and fails below
+six reads or three writes a cycle, on a missing ``FIGURE`` line or when a
+bench fails. The simulator cannot set a parameter below the top from its
+command line, so each run compiles a copy of ``rf_top.v`` whose six partition
+instances carry the depth, and passes the depth to the bench with
+``+buffer_depth``. It is part of ``make check-all``. All six runs measured
+6.000 reads and 3.000 writes a cycle and passed.
+
+The check was seen to fail twice on purpose: with ``-min_reads 7`` (``eco_4:
+6.000 reads and 3.000 writes a cycle, below 7 and 3``) and with ``-test
+forward``, whose run prints no figures (``base_4: a FIGURE line is
+missing``).
+
+The patched bench was also run in all twelve runs at depths 8 and 12 of the
+ECO revision, outside the check, and passed. The model's peak in eco_rise
+was at most 10 entries at depth 8 and 14 at depth 12, which is
+``BUFFER_DEPTH`` + 2. In the base revision only the workload run is made at
+the other depths, because the base bench's overflow and row-clear shapes
+are sized for nine entries.

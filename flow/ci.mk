@@ -18,13 +18,16 @@ CI_PARTITION_FLOW = $(MAKE) -j 1 -C $(FLOW_HOME) --no-print-directory \
                       NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci ci-bench-top ci-bench-partition ci-place ci-views ci-top-synth
+.PHONY: ci-bench-top-eco ci-bench-partition-eco
 .PHONY: ci-check ci-early-partition ci-early-top
 
-# Benches and the partition's flow side by side, then the checks in turn
+# Benches of both revisions and the partition's flow side by side, then the
+# checks in turn
 ci:
 	rm -rf $(CI_BUILD)
 	mkdir -p $(CI_BUILD)
-	$(MAKE) -j 3 --no-print-directory ci-bench-top ci-bench-partition ci-place
+	$(MAKE) -j 5 --no-print-directory ci-bench-top ci-bench-partition \
+	    ci-bench-top-eco ci-bench-partition-eco ci-place
 	$(MAKE) --no-print-directory ci-check ci-early-partition ci-views
 	$(MAKE) --no-print-directory ci-top-synth ci-early-top
 	@echo "CI PASS"
@@ -40,6 +43,15 @@ ci-bench-top:
 ci-bench-partition:
 	signoff run signoff/rf_partition.toml --only lock,design,bench,mutants,coverage \
 	    --out build/ci/signoff_bench_partition
+
+# The ECO revision on its patched copy of rtl/ and tb/
+ci-bench-top-eco: eco-sources
+	signoff run signoff/rf_top_eco.toml --only lock,design,bench,mutants,coverage \
+	    --out build/ci/signoff_bench_top_eco
+
+ci-bench-partition-eco: eco-sources
+	signoff run signoff/rf_partition_eco.toml --only lock,design,bench,mutants,coverage \
+	    --out build/ci/signoff_bench_partition_eco
 
 # ----------------------------------------------------------------------------
 # Partition through placement

@@ -9,14 +9,14 @@ CHECK_PARTITION_RESULTS = $(CURDIR)/build/rf_partition/results/asap7/rf_partitio
 CHECK_TOP_RESULTS       = $(CURDIR)/build/rf_top/results/asap7/rf_top/base
 CHECK                   = tclsh flow/checks/run.tcl
 
-.PHONY: check-all check-scan check-reset check-flat check-clock check-usage
+.PHONY: check-all check-scan check-reset check-flat check-clock check-usage check-depth
 .PHONY: check-scan-partition check-scan-top
 .PHONY: check-reset-rtl check-reset-partition check-reset-top
 
 # Every check runs, and any fail fails the target
 check-all:
 	@status=0; \
-	for target in check-scan check-reset check-flat check-clock check-usage; do \
+	for target in check-scan check-reset check-flat check-clock check-usage check-depth; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -68,3 +68,12 @@ check-clock:
 
 check-usage:
 	$(CHECK) usage -work $(CHECK_BUILD)/usage
+
+# ----------------------------------------------------------------------------
+# Sustained rates at every accepted buffer depth
+# ----------------------------------------------------------------------------
+
+# The workload run at depths 4, 8 and 12, in the base sources and in the
+# ECO revision's patched copy
+check-depth: eco-sources
+	$(CHECK) depth -work $(CHECK_BUILD)/depth
