@@ -117,3 +117,22 @@ The tree step placed the partition pins at 280.5 to 285.5 ps at SS
 (estimated with the fitted M5 values; run 045: 248.5 to 250.4 ps). Global
 routing's repair started at -9.6 ps against its 15-ps margin and ended at
 +15.8 ps with 33 cells resized and 16 hold buffers.
+Detailed routing ended with 0 violations (46 minutes).
+
+The final ECO's extraction read setup -30.06 ps (one endpoint), hold
++1.22 ps and 120 slew violations, against run 045's -65.77 ps (TNS -258.1
+ps), +7.38 ps and 2. The swap took 6 cells to SLVT (run 045: 91) and left
+-19.23 ps. The remaining misses are not the estimate's gap but two nets
+that extraction of run 046 shows (``ana`` session on ``6_1_fill.odb``):
+
+* ``opr_data[20]``: the output buffer ``output779`` (BUFx6f) drives 79.4
+  fF to its east-edge pin, with 346.7 ps of wire delay and a 1,036-ps edge
+  at the pin, so the path from ``u_partition_0`` misses by 30.06 ps;
+* the scan-enable net driven by ``_16005_`` reaches the SE pins of the
+  APB registers and synchronizers at 350 to 391 ps, over the 320-ps limit
+  (97 of the violations).
+
+The repair with rerouting was still running when this record was written,
+and its result is not recorded. Neither net missed in run 045, and why
+placement or repair left them so in this run was not traced. Run 046 was
+not signed off, and neither were the project checks run on it.

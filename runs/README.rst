@@ -65,6 +65,7 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 044   rf_partition sign-off run     +13.0     0         +5.6      0         0     4,270
 044   rf_top       sign-off run     +5.6      0         +3.8      0         0     1,993
 045   rf_top       sign-off run     +3.1      0         +7.4      0         0     1,993
+046   rf_top       final ECO (part) -30.1     -30.1     +1.2      0         0     --
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
