@@ -132,7 +132,13 @@ that extraction of run 046 shows (``ana`` session on ``6_1_fill.odb``):
   APB registers and synchronizers at 350 to 391 ps, over the 320-ps limit
   (97 of the violations).
 
-The repair with rerouting was still running when this record was written,
-and its result is not recorded. Neither net missed in run 045, and why
-placement or repair left them so in this run was not traced. Run 046 was
+The port buffer ``output779`` stands beside ``u_partition_0`` at x = 25.3
+um, 205 um west of its pin at (230.5, 231.4) um, and 405 of the 573
+``opr_`` port buffers stand west of x = 150 um; run 045 placed them the
+same way (``output779`` at x = 25.2 um) and met timing there. The output
+buffers of the east edge are placed by wire length, unlike its input
+buffers (specification 12.2), so their long wires to the pins are left to
+repair. Why this net and the scan-enable net came out worse in run 046 was
+not traced. The repair with rerouting was still running when this record
+was written, and its result is not recorded. Run 046 was
 not signed off, and neither were the project checks run on it.
