@@ -1,5 +1,5 @@
 # ============================================================================
-# port_buffers.tcl   east-edge input buffers beside their pins
+# port_buffers.tcl   east-edge input buffers beside their pins, fanout limit
 # ============================================================================
 
 # PRE_RESIZE_TCL. Global placement leaves the ports out of the wirelength
@@ -107,3 +107,20 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 970 "$moved input buffers and bus cells moved beside their east pins"
 
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Fanout limit of the band's repair
+# ----------------------------------------------------------------------------
+# Repair before routing takes every signal wire at M6's values
+# (set_rc.tcl), while a net among the band's cells routes on M2 to M4, with
+# 1.5 to 2.5 times M6's resistance a micron and a via at each pin. On a
+# large net that error grows with its extent: in run 046 the scan-enable
+# leaf wire2957 (BUFx24, 86 loads over 29 x 10 um) was estimated at 238 ps
+# of slew after global routing and extracted at 372 ps, against the 320-ps
+# limit, and its net held 94 of the 97 slew violations at SS (record 047).
+# A limit of 32 loads a net, for this session's repair and for the stages
+# that read its SDC, splits such trees into leaves a few microns across.
+# The limit is the flow's own: sign-off reads the committed SDC, which sets
+# none.
+set_max_fanout 32 [current_design]
+utl::info FLW 918 "port_buffers: repair limits each net to 32 loads"

@@ -54,6 +54,13 @@ foreach macro {fakeregfile_64x64} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The edge that the block gives its neighbours at each output is held to the
+# cells' own limit, 320 ps. Without a limit on the ports, repair left the
+# long port nets to their buffers' drive alone: in run 046 opr_data[20]
+# reached its pin with a 1,036-ps edge, behind 380 um of wire and 227 vias
+# from its buffer, and missed setup by 30.1 ps.
+set_max_transition 320 [all_outputs]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
