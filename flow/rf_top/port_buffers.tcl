@@ -1,5 +1,5 @@
 # ============================================================================
-# port_buffers.tcl   east-edge input buffers beside their pins, fanout limit
+# port_buffers.tcl   port buffers, output repeaters, fanout limit
 # ============================================================================
 
 # PRE_RESIZE_TCL. Global placement leaves the ports out of the wirelength
@@ -105,6 +105,67 @@ foreach bterm [$block getBTerms] {
     }
 }
 utl::info FLW 970 "$moved input buffers and bus cells moved beside their east pins"
+
+# ----------------------------------------------------------------------------
+# Repeaters on the outputs
+# ----------------------------------------------------------------------------
+# An output's port buffer stands by the cells that drive it, up to 205 um
+# along the band from where its net leaves the band for the pin. The band
+# carries some 800 nets east-west at its east end, more than M6 holds
+# there, so global routing runs these nets on M2 to M5 with a layer change
+# every few microns: opr_data[20] took 380 um of wire and 227 vias for
+# 252 um (run 046), and 146 outputs had edges over 320 ps at their pins at
+# global route (run 047), which repair does not mend, since it buffers by
+# the placement estimate. Repeaters at most 70 um apart along the band, the
+# last where the net leaves it (the east end, or the row under a north or
+# south pin), keep each stretch short whatever its layers.
+set dbu [$block getDbUnitsPerMicron]
+set row_x_min [$first_row xMin]
+foreach row [$block getRows] {
+    set row_x_min [expr {min($row_x_min, [[$row getBBox] xMin])}]
+}
+set repeater_pitch [expr {int(70.0 * $dbu)}]
+set repeaters 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set drivers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {[llength $drivers] != 1} {
+        continue
+    }
+    lassign [[lindex $drivers 0] getLocation] driver_x driver_y
+
+    # Where the net leaves the band
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set exit_x [expr {min(max($pin_x, $row_x_min), $row_x_max - $row_height)}]
+    set exit_y [expr {min(max($pin_y, $row_y_min), $row_y_max - $row_height)}]
+    set span [expr {$exit_x - $driver_x}]
+    if {abs($span) <= $repeater_pitch} {
+        continue
+    }
+    set count [expr {(abs($span) + $repeater_pitch - 1) / $repeater_pitch}]
+
+    # Each repeater takes over the port's net and drives the pin, so they
+    # are inserted from the driver on.
+    set port_net [sta::find_net [[$bterm getNet] getName]]
+    for {set step 1} {$step <= $count} {incr step} {
+        set x [expr {$driver_x + $step * $span / $count}]
+        set y [expr {$step == $count ? $exit_y : $driver_y}]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $port_net \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name port_repeater
+        incr repeaters
+    }
+}
+utl::info FLW 919 "port_buffers: $repeaters repeaters on the outputs"
 
 detailed_placement
 
