@@ -110,15 +110,16 @@ utl::info FLW 970 "$moved input buffers and bus cells moved beside their east pi
 # Repeaters on the outputs
 # ----------------------------------------------------------------------------
 # An output's port buffer stands by the cells that drive it, up to 205 um
-# along the band from where its net leaves the band for the pin. The band
-# carries some 800 nets east-west at its east end, more than M6 holds
-# there, so global routing runs these nets on M2 to M5 with a layer change
-# every few microns: opr_data[20] took 380 um of wire and 227 vias for
-# 252 um (run 046), and 146 outputs had edges over 320 ps at their pins at
-# global route (run 047), which repair does not mend, since it buffers by
-# the placement estimate. Repeaters at most 70 um apart along the band, the
-# last where the net leaves it (the east end, or the row under a north or
-# south pin), keep each stretch short whatever its layers.
+# along the band from where its net leaves the band for the pin. The
+# band's east end carries more east-west nets than M6 holds there (the
+# result buses and six partitions' operands), so global routing runs these
+# nets on M2 to M5 with a layer change every few microns: opr_data[20]
+# took 380 um of wire and 227 vias for 252 um (run 046), and 146 outputs
+# had edges over 320 ps at their pins at global route (run 047), which
+# repair does not mend, since it buffers by the placement estimate.
+# Repeaters at most 70 um apart along the band, the last where the net
+# leaves it (the east end, or the row under a north or south pin), keep
+# each stretch short whatever its layers.
 set dbu [$block getDbUnitsPerMicron]
 set row_x_min [$first_row xMin]
 foreach row [$block getRows] {
