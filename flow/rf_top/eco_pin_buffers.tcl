@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_pin_buffers.tcl   slew buffers at partition input pins
+# eco_pin_buffers.tcl   slew buffers at partition inputs and outputs
 # ============================================================================
 # Sourced by eco_route.tcl (ECO_PIN_BUFFERS_TCL) after the repair session
 # has its parasitics and before the slew repair.
@@ -65,3 +65,54 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 959 "eco_route: $pin_buffers partition inputs within 15% of the slew limit buffered at the pin"
+
+# ----------------------------------------------------------------------------
+# Output edges
+# ----------------------------------------------------------------------------
+# An output whose edge at its pin is within 15% of the ports' 320-ps limit
+# gets a BUFx6f of its own that drives the pin, placed where placement puts
+# an output's last repeater: under a north or south pin, and for an east pin
+# above or below the band twice its distance from the band west of the east
+# end. In run 048 the last repeater of opr_data[57] stood at the east end,
+# and its net took 176 um of M7 for 47 um (556 ps at the pin). The new net
+# is estimated by the repair, so the slew repair below no longer meets the
+# port, whose database net it cannot name.
+set port_limit 320.0
+set port_near  [expr {0.85 * $port_limit}]
+set die        [$block getDieArea]
+set row_x_min  [$die xMax]
+set row_x_max  [$die xMin]
+foreach row [$block getRows] {
+    set row_x_min [expr {min($row_x_min, [[$row getBBox] xMin])}]
+    set row_x_max [expr {max($row_x_max, [[$row getBBox] xMax])}]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set port [get_ports -quiet [$bterm getName]]
+    if {[llength $port] != 1} {
+        utl::warn FLW 920 "eco_pin_buffers: output [$bterm getName] not found in timing"
+        continue
+    }
+    set rise [get_property $port slew_max_rise]
+    set fall [get_property $port slew_max_fall]
+    if {$rise eq "" || $fall eq ""} continue
+    set slew [expr {max($rise, $fall)}]
+    if {$slew < $port_near} continue
+
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set y [expr {min(max($pin_y, $band_low + $inset), $band_high - $inset)}]
+    set x [expr {min(max($pin_x, $row_x_min + $inset), $row_x_max - $inset)}]
+    if {[$box xMax] == [$die xMax]} {
+        set x [expr {max($row_x_min + $inset, $x - 2 * abs($pin_y - $y))}]
+    }
+    set buffer_name "slew_port_buffer_[incr port_buffers]"
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [sta::find_net [[$bterm getNet] getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $buffer_name
+    utl::info FLW 923 [format "eco_pin_buffers: %s edge %.1f ps, buffered at (%.1f, %.1f) um" \
+        [$bterm getName] $slew [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+utl::info FLW 924 "eco_route: $port_buffers outputs within 15% of the edge limit buffered"
