@@ -5,6 +5,7 @@
 ECO_BUILD   = $(CURDIR)/build/eco
 ECO_SOURCES = $(ECO_BUILD)/src
 ECO_PATCHES = eco/rtl.patch $(sort $(wildcard eco/tb*.patch))
+ECO_CORES   ?= 6
 
 .PHONY: eco-sources eco-clean
 
@@ -40,3 +41,23 @@ eco-sources:
 
 eco-clean:
 	rm -rf $(ECO_BUILD)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The base's synthesis settings on the patched copy, in a work folder of its
+# own, so that the base's stages and their hashes are left as they are. The
+# netlist is the equivalence reference of the ECO database.
+ECO_SYNTH_BUILD   = $(CURDIR)/build/rf_partition_eco_synth
+ECO_SYNTH_RESULTS = $(ECO_SYNTH_BUILD)/results/asap7/rf_partition/base
+ECO_SYNTH_FILES   = $(addprefix $(ECO_SOURCES)/rtl/, \
+                      rf_partition.v rf_bank.v rf_write_buffer.v \
+                      rf_sram.v rf_clock_gate.v rf_remap.v)
+
+.PHONY: partition-eco-synth
+partition-eco-synth: eco-sources $(PARTITION_LIB)
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	    DESIGN_CONFIG=$(CURDIR)/flow/rf_partition/config.mk \
+	    WORK_HOME=$(ECO_SYNTH_BUILD) NUM_CORES=$(ECO_CORES) \
+	    VERILOG_FILES="$(ECO_SYNTH_FILES)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
