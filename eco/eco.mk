@@ -61,3 +61,47 @@ partition-eco-synth: eco-sources $(PARTITION_LIB)
 	    DESIGN_CONFIG=$(CURDIR)/flow/rf_partition/config.mk \
 	    WORK_HOME=$(ECO_SYNTH_BUILD) NUM_CORES=$(ECO_CORES) \
 	    VERILOG_FILES="$(ECO_SYNTH_FILES)" DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+# ----------------------------------------------------------------------------
+# ECO on the base's routed database
+# ----------------------------------------------------------------------------
+
+# The edit runs on the base's 6_final.odb and writes 6_1_fill.odb of the
+# eco variant with the base's constraints; the flow's final stage (the same
+# threshold-voltage swap and repair as the base's) then writes the final
+# database, netlist, SPEF and GDS. Nothing of the base variant is written.
+ECO_RESULTS = $(PARTITION_BUILD)/results/asap7/rf_partition/eco
+ECO_FLOW    = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+                DESIGN_CONFIG=$(CURDIR)/flow/rf_partition/config.mk \
+                WORK_HOME=$(PARTITION_BUILD) FLOW_VARIANT=eco \
+                NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: partition-eco
+partition-eco:
+	@test -f $(PARTITION_RESULTS)/6_final.odb || { echo "partition-eco: no base database $(PARTITION_RESULTS)/6_final.odb"; exit 1; }
+	rm -rf $(ECO_RESULTS)
+	$(ECO_FLOW) ECO_BASE_ODB=$(PARTITION_RESULTS)/6_final.odb \
+	    ECO_GRT_TCL=$(CURDIR)/flow/rf_partition/grt_layers.tcl \
+	    RUN_SCRIPT=$(CURDIR)/flow/rf_partition/eco_functional.tcl RUN_LOG_NAME_STEM=6_eco_functional run
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(PARTITION_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(PARTITION_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) $(PARTITION_ECO) do-6_report do-gds
+	$(MAKE) --no-print-directory partition-eco-report
+
+# Cells added, removed, resized and moved against the base, and the chains
+.PHONY: partition-eco-report
+partition-eco-report:
+	rm -f $(PARTITION_BUILD)/reports/asap7/rf_partition/eco/6_eco_report.txt
+	$(ECO_FLOW) ECO_BASE_ODB=$(PARTITION_RESULTS)/6_final.odb \
+	    RUN_SCRIPT=$(CURDIR)/flow/rf_partition/eco_report.tcl RUN_LOG_NAME_STEM=6_eco_report run
+	test -f $(PARTITION_BUILD)/reports/asap7/rf_partition/eco/6_eco_report.txt
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO database
+# ----------------------------------------------------------------------------
+
+.PHONY: check-scan-partition-eco
+check-scan-partition-eco:
+	$(CHECK) scan -results $(ECO_RESULTS) -top rf_partition -chains 4 \
+	    -work $(CHECK_BUILD)/scan_partition_eco
