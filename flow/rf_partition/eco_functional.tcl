@@ -262,8 +262,8 @@ foreach bank $banks {
     # The combinational cone of the push nets, clearing and copies of
     # registers left out: the bank's for_bank terms of the result valid and
     # index registers. Gates whose inputs all come from that cone or from
-    # registers other than clearing join it, which adds the any-result term
-    # of the kill select.
+    # registers other than clearing join it, a few levels deep, which adds
+    # the any-result and no-result terms of the kill select.
     set decode [dict create]
     set queue {}
     for {set bus 0} {$bus < 3} {incr bus} {
@@ -290,23 +290,29 @@ foreach bank $banks {
             lappend queue $input
         }
     }
-    foreach net [dict keys $decode] {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![eco_bank_gate $inst $prefix]} continue
-            set pure 1
-            foreach input [$inst getITerms] {
-                set input_net [$input getNet]
-                if {![$input isInputSignal] || $input_net eq "NULL"} continue
-                if {[dict exists $decode $input_net]} continue
-                if {[eco_register_copy $input_net] && ![dict exists $clearing_nets $input_net]} continue
-                set pure 0
-            }
-            set out [eco_output_net $inst]
-            if {$pure && $out ne "" && $out ni $push_nets} {
-                dict set decode $out 1
+    for {set round 0} {$round < 4} {incr round} {
+        set grown 0
+        foreach net [dict keys $decode] {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![eco_bank_gate $inst $prefix]} continue
+                set out [eco_output_net $inst]
+                if {$out eq "" || $out in $push_nets || [dict exists $decode $out]} continue
+                set pure 1
+                foreach input [$inst getITerms] {
+                    set input_net [$input getNet]
+                    if {![$input isInputSignal] || $input_net eq "NULL"} continue
+                    if {[dict exists $decode $input_net]} continue
+                    if {[eco_register_copy $input_net] && ![dict exists $clearing_nets $input_net]} continue
+                    set pure 0
+                }
+                if {$pure} {
+                    dict set decode $out 1
+                    set grown 1
+                }
             }
         }
+        if {!$grown} break
     }
 
     # ------------------------------------------------------------------------
