@@ -131,6 +131,9 @@ close $handle
 if {[llength $added] + [llength $moved] > 400} {
     utl::error FLW 1018 "eco_report: [expr {[llength $added] + [llength $moved]}] cells added or moved, over 400"
 }
+if {![llength $chains]} {
+    utl::error FLW 1021 "eco_report: no scan_out port in [file join $::env(RESULTS_DIR) 6_final.odb]"
+}
 foreach entry $chains {
     if {[lindex $entry 2] ne "scan_in\[[lindex $entry 0]\]"} {
         utl::error FLW 1019 "eco_report: chain [lindex $entry 0] starts at [lindex $entry 2]"
