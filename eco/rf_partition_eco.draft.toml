@@ -7,7 +7,8 @@ design  = "designs/rf_partition_eco.json"
 
 # The equivalence reference is the patched RTL's own synthesis
 # (make partition-eco-synth), and the layout is the ECO on the base's
-# routed database (make partition-eco).
+# routed database (make partition-eco). The parity bit of each bank's macro
+# write stays undecided in equiv; signoff/pending holds its row.
 [files]
 synth = "build/rf_partition_eco_synth/results/asap7/rf_partition/base/1_2_yosys.v"
 odb   = "build/rf_partition/results/asap7/rf_partition/eco/6_final.odb"
