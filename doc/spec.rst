@@ -307,7 +307,8 @@ the core reset from the top's synchronizer.
 
 After the core reset each bank writes zero with correct parity into its rows
 0 to 63, one row a cycle, with its flag high. The partition reports
-``init_busy`` until the last row is written.
+``init_busy`` until the last row is written. The order in which a bank
+clears its rows is not visible at the ports.
 
 7 Debug access
 ==============
@@ -414,21 +415,33 @@ test enable is ``scan_en``, so every register shifts.
 10 Sizes
 ========
 
-The sizes below are the plan's estimates. The first synthesis of the
-partition (flow synthesis at 1,176 ps, ``BUFFER_DEPTH`` 8) gave 32,563 cells,
-of them 4,584 buffers that ABC inserts, and 6,066 flops. A Yosys mapping of the
-same RTL gave 22,854 cells at depth 8 and 17,534 at depth 4. ``BUFFER_DEPTH``
-is therefore set to 4, the depth that comes nearest the planned 20,000 cells.
-The run table in ``runs/`` has the counts of every later synthesis.
+The plan estimated 20,000 cells a partition, 10,000 at the top and 130,000
+placed in the block. The first synthesis of the partition (flow synthesis
+at 1,176 ps, ``BUFFER_DEPTH`` 8) gave 32,563 cells, of them 4,584 buffers
+that ABC inserts, and 6,066 flops. A Yosys mapping of the same RTL gave
+22,854 cells at depth 8 and 17,534 at depth 4. ``BUFFER_DEPTH`` is
+therefore 4, the least depth that the architects accept, and the planned
+size is corrected to the measured one below rather than the design cut or
+padded.
 
-============== ============ =================================================
-Level          Cells        Main contents
-============== ============ =================================================
-rf_partition   20,000       4 buffers of 9 x 90 bits, select, pipeline
-rf_top         10,000       predicates, frame, base copies, destinations,
-                            APB, debug
-whole block    130,000      6 partitions, 48 macros
-============== ============ =================================================
+The table gives the measured counts. Logic cells are the synthesized cells
+without buffers and macros. Placed and routed counts leave out tap, filler
+and decap cells and include the clock tree, repair buffers and macros. The
+block counts each partition six times and the top's partition instances
+once.
+
+============== ======== =========== ======== ======== =====================
+Level          Logic    Synthesized Placed   Routed   Runs
+============== ======== =========== ======== ======== =====================
+rf_partition   20,795   24,189      23,941   25,949   044
+rf_top         8,340    9,236       13,790   14,107   046 (routed: 045)
+whole block    133,110  154,364     157,430  169,795  as above
+============== ======== =========== ======== ======== =====================
+
+The partition holds 4,608 flops and 8 macros, the top 1,570 flops. The top's
+placed count is larger than its synthesis because the input and output
+buffers of its ports and the buffers on its long bus wires are added at
+placement.
 
 11 Protocol models
 ==================
@@ -496,6 +509,15 @@ die grows with it to keep its shape. Over the partitions, where M6 and M7
 carry only the buses, global routing keeps 10% of their capacity for
 detailed routing instead of the platform's 25%.
 
+The buses run side by side on M4 and M6, so their wires carry more
+coupling than the platform's mean layer values, which are taken from small
+blocks. The top's estimates before detailed routing therefore use layer
+values fitted to the extraction of a routed top: per um, 0.228 fF on M4,
+0.222 fF on M6 and 0.111 fF on M7, against the platform's 0.189, 0.176
+and 0.147 fF, with the vias' resistance (record 046). On the nets longer
+than 40 um, one in ten still extracts 16% more capacitance than the fit
+gives, so repair before detailed routing keeps 15 ps of setup margin.
+
 Pins follow the data flow. Result buses and operands are on the east edge,
 centred on the band, and requests, stall and predicates on the north edge over
 the partition columns that use them. The branch unit's commands enter at the
@@ -524,8 +546,8 @@ at its corner.
 Inside a partition, rails on M1 and M2 climb to M5 straps 0.12 um wide, a pair
 every 4.32 um, which are the partition's supply pins. The macros' M4 bars join
 the M5 straps that cross them. At the top, M8 straps 1.6 um wide cross the
-whole die every 10.8 um, so each partition's M5 pins meet 14 or 15 straps of
-each net, and M9 straps 1.6 um wide run under the bump columns, one net every
+whole die in VDD and VSS pairs 1.0 um apart, a pair every 9.276 um, so each
+partition's M5 pins meet 16 or 17 straps of each net, and M9 straps 1.6 um wide run under the bump columns, one net every
 20 um. The first M8 strap is centred 2.8 um above the die's south edge, so
 that no strap covers a row's pin edge, and each stack of vias from M5 to M8
 holds six rows of cuts, which keeps its M6 pad under the 0.64 um that the deck
@@ -596,6 +618,11 @@ the edge it computes. The hold checks are scalars with a sharp data edge.
 Each check is made larger by 5% of the block's latest internal clock
 latency at that corner, since the model leaves that clock path without
 the derate, and each hold check also by how much later the latest
-internal clock arrives behind an 80-ps edge at the clock pin. The output
-arcs are taken with a sharp clock edge, so that the view launches the
-outputs a little early (about 10 ps at FF behind a 54-ps edge).
+internal clock arrives behind an 80-ps edge at the clock pin. Each
+clock-to-output arc is a table over the edge at the clock pin (0 and 80
+ps) and the output load, from a second pair of models written without
+derates, since the top derates the arcs itself. A model takes each arc from
+the latest path to its output, so the fast view's delays are moved down by
+each output's difference between its latest and earliest arrival, rise
+and fall apart: the fast view serves the top's hold, and the slow view,
+which keeps the latest paths, its setup.
