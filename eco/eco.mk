@@ -70,17 +70,44 @@ partition-eco-synth: eco-sources $(PARTITION_LIB)
 # eco variant with the base's constraints; the flow's final stage (the same
 # threshold-voltage swap and repair as the base's) then writes the final
 # database, netlist, SPEF and GDS. Nothing of the base variant is written.
+# The edit reads the resynthesised netlist for the parity trees' pairing.
 ECO_RESULTS = $(PARTITION_BUILD)/results/asap7/rf_partition/eco
+ECO_NETLIST = $(ECO_SYNTH_RESULTS)/1_2_yosys.v
 ECO_FLOW    = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
                 DESIGN_CONFIG=$(CURDIR)/flow/rf_partition/config.mk \
                 WORK_HOME=$(PARTITION_BUILD) FLOW_VARIANT=eco \
                 NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: partition-eco
+# The results are kept while the base's final stamp, the scripts (comment
+# lines left out), the patches, the patched sources' sums and the
+# resynthesised netlist are the same as at the last run.
+ECO_SCRIPTS = flow/rf_partition/config.mk flow/rf_partition/grt_layers.tcl \
+              flow/rf_partition/eco_functional.tcl flow/rf_partition/eco_report.tcl \
+              flow/common/final_eco.tcl flow/common/eco_route.tcl flow/common/eco_vt_swap.tcl
+ECO_STAMP   = $(ECO_RESULTS)/stamp
+ECO_INPUTS  = { cat $(PARTITION_RESULTS)/stamps/final; \
+                for file in $(ECO_SCRIPTS); do \
+                    echo "$$(grep -v '^[[:space:]]*\#' $$file | sha1sum | cut -c1-40)  $$file"; \
+                done; \
+                sha1sum $(ECO_PATCHES) $(ECO_BUILD)/copy.sha1 $(ECO_NETLIST) | sed "s| $(CURDIR)/| |"; }
+ECO_OUTPUTS = $(addprefix $(ECO_RESULTS)/, 6_final.odb 6_final.v 6_final.sdc 6_final.spef 6_final.gds) \
+              $(PARTITION_BUILD)/reports/asap7/rf_partition/eco/6_eco_report.txt
+
+.PHONY: partition-eco partition-eco-run
 partition-eco:
+	@test -f $(PARTITION_RESULTS)/stamps/final || { echo "partition-eco: no recorded base stage $(PARTITION_RESULTS)/stamps/final"; exit 1; }
+	@test -f $(ECO_NETLIST) || { echo "partition-eco: no $(ECO_NETLIST) (make partition-eco-synth)"; exit 1; }
+	@if [ "$$($(ECO_INPUTS))" = "$$(cat $(ECO_STAMP) 2>/dev/null)" ] && ls $(ECO_OUTPUTS) >/dev/null 2>&1; then \
+	    echo "partition eco kept"; \
+	else \
+	    echo "partition eco redone: its inputs differ from $(ECO_STAMP)"; \
+	    $(MAKE) --no-print-directory partition-eco-run; \
+	fi
+
+partition-eco-run:
 	@test -f $(PARTITION_RESULTS)/6_final.odb || { echo "partition-eco: no base database $(PARTITION_RESULTS)/6_final.odb"; exit 1; }
 	rm -rf $(ECO_RESULTS)
-	$(ECO_FLOW) ECO_BASE_ODB=$(PARTITION_RESULTS)/6_final.odb \
+	$(ECO_FLOW) ECO_BASE_ODB=$(PARTITION_RESULTS)/6_final.odb ECO_SYNTH_NETLIST=$(ECO_NETLIST) \
 	    ECO_GRT_TCL=$(CURDIR)/flow/rf_partition/grt_layers.tcl \
 	    RUN_SCRIPT=$(CURDIR)/flow/rf_partition/eco_functional.tcl RUN_LOG_NAME_STEM=6_eco_functional run
 	test -f $(ECO_RESULTS)/6_1_fill.odb
@@ -88,6 +115,7 @@ partition-eco:
 	cp $(PARTITION_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) $(PARTITION_ECO) do-6_report do-gds
 	$(MAKE) --no-print-directory partition-eco-report
+	@$(ECO_INPUTS) > $(ECO_STAMP)
 
 # Cells added, removed, resized and moved against the base, and the chains
 .PHONY: partition-eco-report
@@ -96,6 +124,29 @@ partition-eco-report:
 	$(ECO_FLOW) ECO_BASE_ODB=$(PARTITION_RESULTS)/6_final.odb \
 	    RUN_SCRIPT=$(CURDIR)/flow/rf_partition/eco_report.tcl RUN_LOG_NAME_STEM=6_eco_report run
 	test -f $(PARTITION_BUILD)/reports/asap7/rf_partition/eco/6_eco_report.txt
+
+# ----------------------------------------------------------------------------
+# Views of the ECO database
+# ----------------------------------------------------------------------------
+
+# One session a corner, as for the base's views, from the eco variant's
+# 6_final.odb and SPEF. Kept while the ECO's stamp and the script match.
+ECO_VIEWS       = $(PARTITION_BUILD)/views_eco
+ECO_VIEWS_STAMP = { cat $(ECO_STAMP) && sha1sum < flow/common/write_views.tcl; }
+
+.PHONY: partition-views-eco
+partition-views-eco: partition-eco
+	@if [ "$$($(ECO_VIEWS_STAMP))" = "$$(cat $(ECO_VIEWS)/stamp 2>/dev/null)" ]; then \
+	    echo "partition eco views kept"; \
+	else \
+	    rm -rf $(ECO_VIEWS)/rf_partition* $(ECO_VIEWS)/stamp; \
+	    for corner in slow typical fast; do \
+	        $(ECO_FLOW) CORNERS=$$corner VIEW_DIR=$(ECO_VIEWS) \
+	            RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner run \
+	            || exit 1; \
+	    done; \
+	    $(ECO_VIEWS_STAMP) > $(ECO_VIEWS)/stamp; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Checks of the ECO database

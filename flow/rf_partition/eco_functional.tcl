@@ -523,6 +523,500 @@ foreach bank $banks {
 }
 
 # ============================================================================
+# Parity trees
+# ============================================================================
+
+# The parity bit of each bank's macro write is an XOR tree over the 82 write
+# data bits and the injection term. The base's synthesis and that of the
+# patched RTL pair the bits differently, and the equivalence prover cannot
+# match XOR trees of another pairing (it stops at its conflict limit), so
+# each bank's tree is wired again in the resynthesised netlist's pairing.
+# The tree's own cells are reused in place. Swaps between XOR2 and XNOR2 keep
+# the footprint, a shortfall is made up with new cells, and cells left
+# without a load are removed.
+
+# Resynthesised netlist: the top module's cells by output net
+set synth_file [open $::env(ECO_SYNTH_NETLIST)]
+set synth_text [read $synth_file]
+close $synth_file
+set top_start [string first "\nmodule rf_partition(" $synth_text]
+if {$top_start < 0} {
+    utl::error FLW 1021 "eco_functional: no module rf_partition in $::env(ECO_SYNTH_NETLIST)"
+}
+set synth_text [string range $synth_text $top_start [string first "\nendmodule" $synth_text $top_start]]
+
+proc eco_synth_net {text} {
+    return [string trim [string map {"\\" ""} $text]]
+}
+
+set synth_driver [dict create]
+set synth_macro  [dict create]
+foreach {match master name connections} [regexp -all -inline \
+        {\n\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(([^;]*)\);} $synth_text] {
+    set pins [dict create]
+    foreach {pin_match pin net} [regexp -all -inline {\.([A-Za-z0-9_]+)\(\s*([^()]*?)\s*\)} $connections] {
+        dict set pins $pin $net
+    }
+    set name [eco_synth_net $name]
+    if {$master eq "fakeregfile_64x64"} {
+        set bits [lmap bit [split [string trim [dict get $pins wdata_in] "{} "] ,] {eco_synth_net $bit}]
+        dict set synth_macro $name [lreverse $bits]
+        continue
+    }
+    dict for {pin net} $pins {
+        if {$pin in {Y QN}} {
+            dict set synth_driver [eco_synth_net $net] [list $master $name [dict map {pin net} $pins {eco_synth_net $net}]]
+        }
+    }
+}
+unset synth_text
+
+# The tree below a net of the resynthesised netlist: {kind left right} or
+# {leaf net}, through buffers
+proc eco_synth_tree {net} {
+    while {[dict exists $::synth_driver $net]} {
+        lassign [dict get $::synth_driver $net] master name pins
+        if {[regexp {^(BUF|HB)} $master]} {
+            set net [dict get $pins A]
+            continue
+        }
+        if {[regexp {^(XOR2|XNOR2)} $master -> kind]} {
+            return [list $kind [eco_synth_tree [dict get $pins A]] [eco_synth_tree [dict get $pins B]]]
+        }
+        break
+    }
+    return [list leaf $net]
+}
+
+proc eco_synth_buffer_root {net} {
+    while {[dict exists $::synth_driver $net]} {
+        lassign [dict get $::synth_driver $net] master name pins
+        if {![regexp {^(BUF|HB)} $master]} break
+        set net [dict get $pins A]
+    }
+    return $net
+}
+
+proc eco_buffer_root {net} {
+    while {1} {
+        set driver [eco_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc eco_macro_net {inst bit} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in [list "wdata_in\[$bit\]" "wdata_in\\\[$bit\\\]"]} {
+            return [$iterm getNet]
+        }
+    }
+    utl::error FLW 1022 "eco_functional: [$inst getName] has no wdata_in\[$bit\]"
+}
+
+# Truth table over (inject_parity, clearing) of a two-input leaf, from a
+# driver lookup that gives master and input nets
+proc eco_gate_value {master inputs} {
+    switch -regexp -- $master {
+        {^(BUF|HB)}  { return [lindex $inputs 0] }
+        {^INV}       { return [expr {![lindex $inputs 0]}] }
+        {^NAND2}     { return [expr {!([lindex $inputs 0] && [lindex $inputs 1])}] }
+        {^AND2}      { return [expr {[lindex $inputs 0] && [lindex $inputs 1]}] }
+        {^NOR2}      { return [expr {!([lindex $inputs 0] || [lindex $inputs 1])}] }
+        {^OR2}       { return [expr {[lindex $inputs 0] || [lindex $inputs 1]}] }
+    }
+    return ""
+}
+
+proc eco_synth_value {net inject clearing bank {depth 0}} {
+    if {$depth > 4} {
+        return ""
+    }
+    if {$net eq "inject_parity"} {
+        return $inject
+    }
+    if {![dict exists $::synth_driver $net]} {
+        return ""
+    }
+    lassign [dict get $::synth_driver $net] master name pins
+    if {$name eq "banks\[$bank\].bank.clearing\$_SDFF_PN1_" && [dict get $pins QN] eq $net} {
+        return [expr {!$clearing}]
+    }
+    set inputs {}
+    foreach pin {A B} {
+        if {![dict exists $pins $pin]} continue
+        set value [eco_synth_value [dict get $pins $pin] $inject $clearing $bank [expr {$depth + 1}]]
+        if {$value eq ""} {
+            return ""
+        }
+        lappend inputs $value
+    }
+    return [eco_gate_value $master $inputs]
+}
+
+proc eco_odb_value {net inject clearing clearing_inst {depth 0}} {
+    if {$depth > 4} {
+        return ""
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "inject_parity"} {
+            return $inject
+        }
+    }
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+        return ""
+    }
+    set inst [$driver getInst]
+    if {$inst eq $clearing_inst && [[$driver getMTerm] getName] eq "QN"} {
+        return [expr {!$clearing}]
+    }
+    set inputs {}
+    foreach pin {A B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        set value [eco_odb_value [$iterm getNet] $inject $clearing $clearing_inst [expr {$depth + 1}]]
+        if {$value eq ""} {
+            return ""
+        }
+        lappend inputs $value
+    }
+    return [eco_gate_value [[$inst getMaster] getName] $inputs]
+}
+
+proc eco_truth_table {value_proc net args} {
+    set table {}
+    foreach inject {0 1} {
+        foreach clearing {0 1} {
+            lappend table [$value_proc $net $inject $clearing {*}$args]
+        }
+    }
+    return $table
+}
+
+# The old tree below the parity pin: XOR cells, buffers and leaf nets. A
+# buffer that also drives a macro input or other logic ends the tree.
+proc eco_odb_tree {net} {
+    set driver [eco_driver $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master] && [eco_loads $net] == 1} {
+            lappend ::tree_buffers $inst
+            return [eco_odb_tree [[$inst findITerm A] getNet]]
+        }
+        if {[regexp {^(XOR2|XNOR2)} $master]} {
+            lappend ::tree_cells $inst
+            eco_odb_tree [[$inst findITerm A] getNet]
+            eco_odb_tree [[$inst findITerm B] getNet]
+            return
+        }
+    }
+    lappend ::tree_leaves $net
+}
+
+# The pin to reconnect for an input of a tree cell: the input itself, or the
+# first of the tree's buffers in front of it
+proc eco_slot {inst pin} {
+    set iterm [$inst findITerm $pin]
+    while {1} {
+        set driver [eco_driver [$iterm getNet]]
+        if {$driver eq "" || [$driver getInst] ni $::tree_buffers} {
+            return $iterm
+        }
+        set iterm [[$driver getInst] findITerm A]
+    }
+}
+
+proc eco_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Nodes of a tree, children first
+proc eco_nodes {tree} {
+    if {[lindex $tree 0] eq "leaf"} {
+        return [list $tree]
+    }
+    set left  [eco_nodes [lindex $tree 1]]
+    set right [eco_nodes [lindex $tree 2]]
+    return [concat $left $right [list $tree]]
+}
+
+set parity_removed {}
+set moved_cells {}
+foreach bank $banks {
+    set prefix "banks\\\[$bank\\\].bank"
+    set synth_prefix "banks\[$bank\].bank"
+    set high [$block findInst "$prefix.sram_high.macro"]
+    set low  [$block findInst "$prefix.sram_low.macro"]
+    if {$high eq "NULL" || $low eq "NULL" || ![dict exists $synth_macro "$synth_prefix.sram_high.macro"]} {
+        utl::error FLW 1023 "eco_functional: bank $bank macros not found in both netlists"
+    }
+
+    # ------------------------------------------------------------------------
+    # Leaves by the macro input they drive
+    # ------------------------------------------------------------------------
+
+    set synth_leaf [dict create]
+    set odb_pin    [dict create]
+    foreach half {low high} inst [list $low $high] width {42 40} {
+        set bits [dict get $synth_macro "$synth_prefix.sram_$half.macro"]
+        for {set bit 0} {$bit < $width} {incr bit} {
+            dict set synth_leaf [eco_synth_buffer_root [lindex $bits $bit]] "$half $bit"
+            dict set odb_pin "$half $bit" [eco_buffer_root [eco_macro_net $inst $bit]]
+        }
+    }
+
+    set synth_tree [eco_synth_tree [lindex [dict get $synth_macro "$synth_prefix.sram_high.macro"] 40]]
+    set ::tree_cells {}
+    set ::tree_buffers {}
+    set ::tree_leaves {}
+    set parity_net [eco_macro_net $high 40]
+    eco_odb_tree $parity_net
+    set root_cell [[eco_driver [eco_buffer_root $parity_net]] getInst]
+    if {$root_cell ni $::tree_cells} {
+        utl::error FLW 1024 "eco_functional: bank $bank parity pin is not driven by an XOR tree"
+    }
+    foreach inst [concat $::tree_cells $::tree_buffers] {
+        set out [eco_output_net $inst]
+        if {$inst ne $root_cell && [eco_loads $out] != 1} {
+            utl::error FLW 1025 "eco_functional: bank $bank tree net [$out getName] has [eco_loads $out] loads"
+        }
+    }
+
+    # The injection term: the old tree's one leaf that is no data bit, with
+    # its truth table against the resynthesised one
+    set odb_data [dict create]
+    dict for {pin net} $odb_pin {
+        dict set odb_data $net $pin
+    }
+    set odb_terms {}
+    foreach net $::tree_leaves {
+        if {![dict exists $odb_data [eco_buffer_root $net]]} {
+            lappend odb_terms $net
+        }
+    }
+    set clearing_inst [$block findInst "$prefix.clearing\$_SDFF_PN1_"]
+    set odb_term ""
+    foreach net $odb_terms {
+        set table [eco_truth_table eco_odb_value $net $clearing_inst]
+        if {"" ni $table} {
+            if {$odb_term ne ""} {
+                utl::error FLW 1026 "eco_functional: bank $bank has two injection terms in its parity tree"
+            }
+            set odb_term $net
+            set odb_table $table
+        }
+    }
+
+    # Nodes of the resynthesised tree, children first
+    set synth_terms 0
+    set node_of [dict create]
+    set order {}
+    foreach tree [eco_nodes $synth_tree] {
+        if {[lindex $tree 0] eq "leaf"} {
+            set net [lindex $tree 1]
+            if {[dict exists $synth_leaf $net]} {
+                dict set node_of $tree [list leaf [dict get $odb_pin [dict get $synth_leaf $net]]]
+            } else {
+                incr synth_terms
+                set synth_table [eco_truth_table eco_synth_value $net $bank]
+                if {$odb_term eq "" || "" in $synth_table} {
+                    utl::error FLW 1027 "eco_functional: bank $bank injection term $net not matched"
+                }
+                dict set node_of $tree [list leaf $odb_term]
+            }
+            continue
+        }
+        lappend order $tree
+    }
+    if {$synth_terms != 1 || [llength $order] != [dict size $synth_leaf]} {
+        utl::error FLW 1028 "eco_functional: bank $bank resynthesised tree has [llength $order] cells and $synth_terms injection terms"
+    }
+
+    # A complemented injection term turns its parent's kind over
+    set flip_parent ""
+    if {$synth_table ne $odb_table} {
+        if {[lmap value $synth_table {expr {!$value}}] ne $odb_table} {
+            utl::error FLW 1029 "eco_functional: bank $bank injection term differs from the resynthesised one"
+        }
+        foreach tree $order {
+            foreach child [lrange $tree 1 2] {
+                if {[lindex $child 0] eq "leaf" && ![dict exists $synth_leaf [lindex $child 1]]} {
+                    set flip_parent $tree
+                }
+            }
+        }
+    }
+
+    # ------------------------------------------------------------------------
+    # Cells for the nodes
+    # ------------------------------------------------------------------------
+
+    # Each node's place: first the middle of its children, then in a few
+    # rounds the median of its children and its parent, with the root held
+    # at the cell that drives the parity pin. The nodes then take the free
+    # tree cells nearest their places, the nearest pairs first. A cell that
+    # stands more than 5 um from its node's place is moved there, since the
+    # cells were placed for the base's pairing: with cells left in place the
+    # trees held twice the base's wire and extraction read -360 ps, and the
+    # 5 um limit moves about 40 cells a bank and brings the longest path's
+    # wire back to the base's.
+    set root [lindex $order end]
+    set parent_of [dict create]
+    foreach tree $order {
+        foreach child [lrange $tree 1 2] {
+            dict set parent_of $child $tree
+        }
+    }
+    array unset place
+    dict for {tree entry} $node_of {
+        set place($tree) [[[eco_driver [lindex $entry 1]] getInst] getLocation]
+    }
+    foreach tree $order {
+        lassign [lrange $tree 1 2] left right
+        set place($tree) [list [expr {([lindex $place($left) 0] + [lindex $place($right) 0]) / 2}] \
+                               [expr {([lindex $place($left) 1] + [lindex $place($right) 1]) / 2}]]
+    }
+    set place($root) [$root_cell getLocation]
+    for {set round 0} {$round < 8} {incr round} {
+        foreach tree [lreverse [lrange $order 0 end-1]] {
+            set points [list $place([lindex $tree 1]) $place([lindex $tree 2]) $place([dict get $parent_of $tree])]
+            set place($tree) [list [lindex [lsort -integer [lmap point $points {lindex $point 0}]] 1] \
+                                   [lindex [lsort -integer [lmap point $points {lindex $point 1}]] 1]]
+        }
+    }
+
+    set slots [dict create]
+    foreach inst $::tree_cells {
+        dict set slots $inst [list [eco_slot $inst A] [eco_slot $inst B]]
+    }
+    set free [lsearch -all -inline -not -exact $::tree_cells $root_cell]
+    set pairs {}
+    foreach tree [lrange $order 0 end-1] {
+        lassign $place($tree) x y
+        foreach cell $free {
+            lassign [$cell getLocation] cell_x cell_y
+            lappend pairs [list [expr {abs($cell_x - $x) + abs($cell_y - $y)}] $tree $cell]
+        }
+    }
+    dict set node_of $root [list cell $root_cell]
+    set taken [dict create]
+    set move_limit [expr {5 * $dbu}]
+    set moved_here 0
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance tree cell
+        if {[dict exists $node_of $tree] || [dict exists $taken $cell]} continue
+        dict set node_of $tree [list cell $cell]
+        dict set taken $cell 1
+        if {$distance > $move_limit} {
+            $cell setLocation {*}$place($tree)
+            lappend ::moved_cells $cell
+            incr moved_here
+        }
+    }
+    set left_over {}
+    foreach cell $free {
+        if {![dict exists $taken $cell]} {
+            lappend left_over $cell
+        }
+    }
+    set free $left_over
+    set added_cells 0
+    foreach tree $order {
+        if {[dict exists $node_of $tree]} continue
+        set cell [eco_cell [lindex $tree 0]x2 "${prefix}.eco_parity_$added_cells" \
+            [dict create Y [eco_net "${prefix}.parity_$added_cells"]]]
+        $cell setLocation {*}$place($tree)
+        dict set slots $cell [list [$cell findITerm A] [$cell findITerm B]]
+        dict set node_of $tree [list cell $cell]
+        incr added_cells
+    }
+
+    # Each cell takes its node's kind, the injection term's parent turned
+    # over where that term is complemented
+    set swapped 0
+    foreach tree $order {
+        set cell [lindex [dict get $node_of $tree] 1]
+        set kind [lindex $tree 0]
+        if {$tree eq $flip_parent} {
+            set kind [expr {$kind eq "XOR2" ? "XNOR2" : "XOR2"}]
+        }
+        set master [[$cell getMaster] getName]
+        if {![string match ${kind}x* $master]} {
+            regsub {^X(N)?OR2} $master $kind swap_name
+            set swap [$db findMaster $swap_name]
+            if {$swap eq "NULL" || [$swap getWidth] != [[$cell getMaster] getWidth] || ![$cell swapMaster $swap]} {
+                utl::error FLW 1030 "eco_functional: [$cell getName] cannot take $swap_name"
+            }
+            incr swapped
+        }
+    }
+
+    # ------------------------------------------------------------------------
+    # Wiring
+    # ------------------------------------------------------------------------
+
+    dict for {cell pins} $slots {
+        foreach iterm $pins {
+            $iterm disconnect
+        }
+    }
+    foreach tree $order {
+        set cell [lindex [dict get $node_of $tree] 1]
+        foreach child [lrange $tree 1 2] iterm [dict get $slots $cell] {
+            lassign [dict get $node_of $child] type object
+            $iterm connect [expr {$type eq "leaf" ? $object : [eco_output_net $object]}]
+        }
+    }
+
+    # Cells and nets left without a load, the old leaves' own gates among
+    # them, are swept
+    set queue [concat $free $::tree_buffers]
+    foreach net $::tree_leaves {
+        set driver [eco_driver $net]
+        if {$driver ne ""} {
+            lappend queue [$driver getInst]
+        }
+    }
+    set removed {}
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        if {$inst in $removed || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        set out [eco_output_net $inst]
+        if {$out ne "" && [eco_loads $out]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"} continue
+            set driver [eco_driver $net]
+            if {$driver ne ""} {
+                lappend queue [$driver getInst]
+            }
+        }
+        lappend removed $inst
+        lappend parity_removed [$inst getName]
+        odb::dbInst_destroy $inst
+        if {$out ne "" && ![llength [$out getITerms]]} {
+            odb::dbNet_destroy $out
+        }
+    }
+    utl::info FLW 1031 [format "eco_functional: bank %d parity tree: %d cells wired again, %d moved, %d swapped, %d added, %d removed%s" \
+        $bank [expr {[llength $order] - $added_cells}] $moved_here $swapped $added_cells [llength $removed] \
+        [expr {$flip_parent ne "" ? ", injection term complemented" : ""}]]
+}
+foreach name $parity_removed {
+    utl::info FLW 1032 "  removed $name"
+}
+
+# ============================================================================
 # Placement
 # ============================================================================
 
@@ -553,7 +1047,7 @@ foreach inst $new_cells {
 
 set locked {}
 foreach inst [$block getInsts] {
-    if {$inst in $new_cells || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {$inst in $new_cells || $inst in $moved_cells || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
@@ -572,6 +1066,7 @@ set dirty 0
 dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
