@@ -5,8 +5,11 @@
 include = "signoff/rf_partition.limits.toml"
 design  = "designs/rf_partition_eco.json"
 
+# The equivalence reference is the patched RTL's own synthesis with the
+# base's settings (make partition-eco-synth), and the layout is the ECO on
+# the base's routed database (make partition-eco).
 [files]
-synth = "build/rf_partition/results/asap7/rf_partition/eco/1_2_yosys.v"
+synth = "build/rf_partition_eco_synth/results/asap7/rf_partition/base/1_2_yosys.v"
 odb   = "build/rf_partition/results/asap7/rf_partition/eco/6_final.odb"
 gds   = "build/rf_partition/results/asap7/rf_partition/eco/6_final.gds"
 
@@ -137,13 +140,41 @@ built     = "build/handoff/eco/rf_partition/rf_partition_pins.txt"
 # ----------------------------------------------------------------------------
 
 # Macros, the clock tree and the base placement stay. The ECO adds one
-# head_first scan flop a bank on the leaf of the bank's own control flops,
-# and the gates that change the stall threshold and the write-port order.
+# head_first scan flop a bank on the clock leaf of the bank's stall flag.
+# Each bank's parity tree is wired again in the resynthesised pairing, for
+# which 156 of its cells are moved (legalised alone) and bank 3's two OA211
+# leaves and the 12 gates that fed only them are removed. The list below is
+# written from the ECO report (6_eco_report.txt, cells moved and removed).
 [frozen]
 start  = "build/rf_partition/results/asap7/rf_partition/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["*head_first*", "eco_*"]
-reason = "the four head_first flops join existing clock leaves, and the ECO's own cells are new; no base cell moves"
+except = ["banks[*].bank.head_first$_SDFF_PN0_",
+          "_12515_", "_12519_", "_12525_", "_12529_", "_12534_", "_12535_", "_12536_",
+          "_12537_", "_12538_", "_12542_", "_12543_", "_12544_", "_12545_", "_12546_",
+          "_12547_", "_12548_", "_12549_", "_12550_", "_12551_", "_12552_", "_12553_",
+          "_12554_", "_12557_", "_12558_", "_12559_", "_12560_", "_12561_", "_12562_",
+          "_12563_", "_12564_", "_12565_", "_12566_", "_12567_", "_12568_", "_12569_",
+          "_12570_", "_12572_", "_12583_", "_12607_", "_12608_", "_12609_", "_12610_",
+          "_12611_", "_12612_", "_12613_", "_12615_", "_12616_", "_12617_", "_12618_",
+          "_12619_", "_12622_", "_12623_", "_12626_", "_12627_", "_12629_", "_12630_",
+          "_12631_", "_12632_", "_12633_", "_12635_", "_12636_", "_12637_", "_12638_",
+          "_12639_", "_12640_", "_12642_", "_12643_", "_12646_", "_12647_", "_12648_",
+          "_12653_", "_12655_", "_12671_", "_12672_", "_12674_", "_12678_", "_12705_",
+          "_12706_", "_12707_", "_12708_", "_12709_", "_12710_", "_12711_", "_12713_",
+          "_12714_", "_12715_", "_12716_", "_12717_", "_12718_", "_12719_", "_12720_",
+          "_12721_", "_12725_", "_12726_", "_12727_", "_12728_", "_12729_", "_12730_",
+          "_12734_", "_12737_", "_12738_", "_12740_", "_12741_", "_12742_", "_12743_",
+          "_12745_", "_12749_", "_12750_", "_12754_", "_12762_", "_12772_", "_12796_",
+          "_12797_", "_12798_", "_12800_", "_12801_", "_12803_", "_12804_", "_12805_",
+          "_12806_", "_12807_", "_12808_", "_12809_", "_12810_", "_12811_", "_12812_",
+          "_12813_", "_12814_", "_12815_", "_12816_", "_12817_", "_12818_", "_12819_",
+          "_12820_", "_12821_", "_12825_", "_12826_", "_12827_", "_12831_", "_12839_",
+          "_12840_", "_12844_", "_12847_", "_12848_", "_12849_", "_12851_", "_12854_",
+          "_12860_", "_12861_", "_12862_", "_12863_", "_12864_", "_12865_", "_12866_",
+          "_12868_", "_12872_", "_12873_", "_12874_", "_12875_", "_12876_", "_12877_",
+          "_12878_", "_12879_", "_12880_", "_12881_", "_12882_", "_12883_", "_12884_",
+          "_12885_", "_12887_"]
+reason = "the head_first flops are the ECO's new clock sinks (Dugite-RF Design Specification, section 4.4 Functional ECO); the parity trees take the resynthesised pairing, so 156 of their cells move to their new places and the 14 gates of bank 3 that fed only its old tree are removed"
 
 # At most 400 cells added or moved
 [[goal]]
