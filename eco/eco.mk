@@ -79,8 +79,9 @@ ECO_FLOW    = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
                 NUM_CORES=$(ECO_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 # The results are kept while the base's final stamp, the scripts (comment
-# lines left out), the patches, the patched sources' sums and the
-# resynthesised netlist are the same as at the last run.
+# lines left out), the RTL patch, the patched RTL's sums and the
+# resynthesised netlist are the same as at the last run. The bench patches
+# are left out, since no bench file reaches the database.
 ECO_SCRIPTS = flow/rf_partition/config.mk flow/rf_partition/grt_layers.tcl \
               flow/rf_partition/eco_functional.tcl flow/rf_partition/eco_report.tcl \
               flow/common/final_eco.tcl flow/common/eco_route.tcl flow/common/eco_vt_swap.tcl
@@ -89,7 +90,8 @@ ECO_INPUTS  = { cat $(PARTITION_RESULTS)/stamps/final; \
                 for file in $(ECO_SCRIPTS); do \
                     echo "$$(grep -v '^[[:space:]]*\#' $$file | sha1sum | cut -c1-40)  $$file"; \
                 done; \
-                sha1sum $(ECO_PATCHES) $(ECO_BUILD)/copy.sha1 $(ECO_NETLIST) | sed "s| $(CURDIR)/| |"; }
+                grep ' rtl/' $(ECO_BUILD)/copy.sha1; \
+                sha1sum eco/rtl.patch $(ECO_NETLIST) | sed "s| $(CURDIR)/| |"; }
 ECO_OUTPUTS = $(addprefix $(ECO_RESULTS)/, 6_final.odb 6_final.v 6_final.sdc 6_final.spef 6_final.gds) \
               $(PARTITION_BUILD)/reports/asap7/rf_partition/eco/6_eco_report.txt
 
