@@ -531,9 +531,10 @@ foreach bank $banks {
 # patched RTL pair the bits differently, and the equivalence prover cannot
 # match XOR trees of another pairing (it stops at its conflict limit), so
 # each bank's tree is wired again in the resynthesised netlist's pairing.
-# The tree's own cells are reused in place. Swaps between XOR2 and XNOR2 keep
-# the footprint, a shortfall is made up with new cells, and cells left
-# without a load are removed.
+# The tree's own cells are reused, and moved where they stand far from
+# their new place. Swaps between XOR2 and XNOR2 keep the footprint, a
+# shortfall is made up with new cells, and cells left without a load are
+# removed.
 
 # Resynthesised netlist: the top module's cells by output net
 set synth_file [open $::env(ECO_SYNTH_NETLIST)]
