@@ -224,19 +224,25 @@ include flow/handoff.mk
 # Sign-off
 # ============================================================================
 
-# Every level from its sources to GDS and the base revision's hand-off
-# views, the sign-off command on each, and the project's own checks. Each
-# part runs even if an earlier one fails, and the target fails if any did.
-# The figures of both runs go to runs/signoff.csv.
+# Every level of both revisions from its sources to GDS, the hand-off views
+# of both, the sign-off command on all four configurations, and the
+# project's own checks on both revisions. Each part runs even if an earlier
+# one fails, and the target fails if any did. The figures of the four runs
+# go to runs/signoff.csv.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory partition-views
-	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory handoff-base
 	@status=0; \
-	signoff run signoff/rf_partition.toml --record || status=1; \
-	signoff run signoff/rf_top.toml --record || status=1; \
+	$(MAKE) --no-print-directory partition-views || status=1; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	$(MAKE) --no-print-directory partition-eco-synth || status=1; \
+	$(MAKE) --no-print-directory partition-views-eco || status=1; \
+	$(MAKE) --no-print-directory top-eco || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	for config in rf_partition rf_top rf_partition_eco rf_top_eco; do \
+	    signoff run signoff/$$config.toml --record || status=1; \
+	done; \
 	$(MAKE) --no-print-directory check-all || status=1; \
+	$(MAKE) --no-print-directory check-all-eco || status=1; \
 	exit $$status
 
 # ============================================================================
