@@ -148,15 +148,6 @@ foreach bterm [$block getBTerms] {
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set exit_x [expr {min(max($pin_x, $row_x_min), $row_x_max - $row_height)}]
     set exit_y [expr {min(max($pin_y, $row_y_min), $row_y_max - $row_height)}]
-
-    # As for the inputs, an east pin above or below the band has its last
-    # repeater twice its distance from the band west of the east end. With
-    # every last repeater at the east end (run 048), the nets of the pins
-    # above the band climbed in the same few microns of M7, and opr_data[57]
-    # took 176 um of M7 for 47 um and reached its pin at 556 ps.
-    if {[$pin_box xMax] == [$die xMax]} {
-        set exit_x [expr {max($exit_x - 2 * abs($pin_y - $exit_y), min($driver_x, $exit_x))}]
-    }
     set span [expr {$exit_x - $driver_x}]
     if {abs($span) <= $repeater_pitch} {
         continue
@@ -169,8 +160,7 @@ foreach bterm [$block getBTerms] {
     for {set step 1} {$step <= $count} {incr step} {
         set x [expr {$driver_x + $step * $span / $count}]
         set y [expr {$step == $count ? $exit_y : $driver_y}]
-        set cell [expr {$step == $count ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
-        insert_buffer -buffer_cell $cell -net $port_net \
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $port_net \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name port_repeater
         incr repeaters
