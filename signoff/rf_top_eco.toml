@@ -238,8 +238,9 @@ sources.VSS = [
 # Frozen base layout
 # ----------------------------------------------------------------------------
 
-# The top's layout is the base's: only the partitions' views and GDS change
+# The top keeps the base's layout but for the threshold-voltage swap of top-eco
 [frozen]
 start  = "build/rf_top/results/asap7/rf_top/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "netlist", "clock_tree", "placement"]
-reason = "the functional ECO changes the partitions alone; the top stands on their ECO views and GDS"
+except = ["_09293_", "_09297_", "load_slew2521", "wire2522", "wire2524"]
+reason = "the functional ECO changes the partitions; the top stands on their ECO views and GDS, and its threshold-voltage swap (make top-eco) takes the five cells of the core reset into u_partition_0 to SLVT in place, since the ECO partition's rst_n takes 27.8 ps more setup"

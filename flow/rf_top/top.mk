@@ -93,31 +93,41 @@ top-final: top-route
 # ECO revision
 # ----------------------------------------------------------------------------
 
-# The top's layout stays the base's: its database, netlist and parasitics
-# are copied, and only the GDS is merged again, with the ECO partition's
-# GDS and abstract. Kept while the base's final stage and the ECO
-# partition's files are the same.
+# The top of the ECO revision starts from the base's final database, timed
+# on the ECO partition's views. Its wiring and placement stay: the
+# threshold-voltage swap of the final stage (eco_vt_swap.tcl) alone mends
+# what the new views miss, and the GDS is merged with the ECO partition's.
+# On run 048 the ECO views took the core reset into u_partition_0 to -7.6
+# ps at SS, since the partition's rst_n takes 27.8 ps more setup. Kept while
+# the base's final stage, the ECO partition's files and the swap script are
+# the same.
 TOP_ECO_RESULTS   = $(TOP_BUILD)/results/asap7/rf_top/eco
 TOP_ECO_VIEWS     = $(CURDIR)/build/rf_partition/views_eco
 TOP_ECO_PARTITION = $(CURDIR)/build/rf_partition/results/asap7/rf_partition/eco/6_final.gds
 TOP_ECO_STAMP     = { cat $(TOP_RESULTS)/stamps/final && sha1sum < $(TOP_ECO_PARTITION) \
-                      && sha1sum < $(TOP_ECO_VIEWS)/rf_partition.lef; }
+                      && cat $(TOP_ECO_VIEWS)/rf_partition.lef $(TOP_ECO_VIEWS)/rf_partition_*.lib | sha1sum \
+                      && grep -v '^[[:space:]]*\#' flow/common/eco_vt_swap.tcl | sha1sum; }
 
 .PHONY: top-eco
 top-eco:
-	@for file in $(addprefix $(TOP_RESULTS)/,stamps/final 1_2_yosys.v 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) \
+	@for file in $(addprefix $(TOP_RESULTS)/,stamps/final 1_2_yosys.v 6_final.odb 6_final.sdc) \
 	             $(TOP_ECO_PARTITION) $(TOP_ECO_VIEWS)/rf_partition.lef; do \
 	    test -f $$file || { echo "top-eco: $$file missing"; exit 1; }; \
 	done
 	@if [ "$$($(TOP_ECO_STAMP))" = "$$(cat $(TOP_ECO_RESULTS)/stamp 2>/dev/null)" ]; then \
 	    echo "top eco kept"; \
 	else \
-	    rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_BUILD)/logs/asap7/rf_top/eco && \
-	    cp $(addprefix $(TOP_RESULTS)/,1_2_yosys.v 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) \
-	        $(TOP_ECO_RESULTS)/ && \
+	    rm -rf $(TOP_ECO_RESULTS) $(TOP_BUILD)/logs/asap7/rf_top/eco $(TOP_BUILD)/reports/asap7/rf_top/eco && \
+	    mkdir -p $(TOP_ECO_RESULTS) && \
+	    cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_ECO_RESULTS)/ && \
+	    cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_1_fill.odb && \
+	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc && \
+	    cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
 	    $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/rf_top/config.mk \
 	        WORK_HOME=$(TOP_BUILD) TOP_BUILD=$(TOP_BUILD) PARTITION_VIEWS=$(TOP_ECO_VIEWS) \
-	        FLOW_VARIANT=eco ADDITIONAL_GDS=$(TOP_ECO_PARTITION) NUM_CORES=$(TOP_CORES) do-gds && \
+	        FLOW_VARIANT=eco ADDITIONAL_GDS=$(TOP_ECO_PARTITION) NUM_CORES=$(TOP_CORES) \
+	        DONT_USE_CELLS="$(DONT_USE)" PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/common/eco_vt_swap.tcl \
+	        do-6_report do-gds && \
 	    test -f $(TOP_ECO_RESULTS)/6_final.gds && \
 	    $(TOP_ECO_STAMP) > $(TOP_ECO_RESULTS)/stamp; \
 	fi
