@@ -111,6 +111,8 @@ the trunk point of section 2.2 to the port for an input and from the port to
 the capturing register for an output. Every minimum delay is 0 ps. Every
 input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF
 in the constraints, and cells and nets are derated by 5% early and late.
+Every output's edge at its pin is at most 320 ps with that load, so a
+neighbour's wire to its first cell must be sized for that edge.
 
 ==================================== ====== ===== ============= ============
 Ports                                Edge   Dir   Budget (ps)   Clock

@@ -434,14 +434,14 @@ once.
 Level          Logic    Synthesized Placed   Routed   Runs
 ============== ======== =========== ======== ======== =====================
 rf_partition   20,795   24,189      23,941   25,949   044
-rf_top         8,340    9,236       13,790   14,107   046 (routed: 045)
-whole block    133,110  154,364     157,430  169,795  as above
+rf_top         8,340    9,236       15,023   15,839   048
+whole block    133,110  154,364     158,663  171,527  as above
 ============== ======== =========== ======== ======== =====================
 
 The partition holds 4,608 flops and 8 macros, the top 1,570 flops. The top's
 placed count is larger than its synthesis because the input and output
-buffers of its ports and the buffers on its long bus wires are added at
-placement.
+buffers of its ports, the repeaters on its outputs (1,107 in run 048) and
+the buffers on its long bus wires are added at placement.
 
 11 Protocol models
 ==================
@@ -539,6 +539,16 @@ partitions ran west to its buffer and back (run 016). A buffer whose pin
 stands above or below the band is placed west of the east end by twice the
 pin's distance from the band, so that those nets do not all enter the band
 at its corner.
+
+Every output's edge at its pin is held to 320 ps, the cells' own limit. The
+output buffers stand by the partition pins that drive them, and the band's
+east end carries more east-west nets than its M6 tracks hold, so a long
+output net ran on M2 to M5 with a layer change every few microns and
+reached its pin with an edge of up to 1,036 ps (run 046). Placement puts
+repeaters on each output's net at most 70 um apart along the band, the last
+where the net leaves the band for its pin. The final ECO gives an output
+still within 15% of its limit a buffer of its own, placed as the east input
+buffers are (run 048).
 
 12.3 Power grid
 ---------------

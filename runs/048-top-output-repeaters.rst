@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. 048-top-output-repeaters.rst   output repeaters and the port buffers' ECO
+.. ===========================================================================
+
+=====================================================
+Run 048: Output Repeaters and the Final Port Buffers
+=====================================================
+
+1 Run
+=====
+
+Run 047's checkout and build, at commit 388b368 (placement's repeaters on
+the outputs): ``make top-final`` kept the synthesis and floorplan and built
+the top from its placement (7 threads). The final stage stopped in its slew
+repair and was run again with the port buffers of commit a71700e, the only
+file that differed from 388b368 in that checkout (section 4). Commit
+2c779bb holds exactly the flow of this run, since it withdraws the
+placement rule that run 049 tried (section 5).
+
+2 Repeaters on the outputs
+==========================
+
+Placement now puts BUFx4f repeaters at most 70 um apart on each output's
+net along the band, the last where the net leaves the band for its pin:
+1,107 repeaters. The figures after global routing, each from the global
+route's estimate with the fitted layer values:
+
+============================ ============== ================
+Global route                 Run 047        Run 048
+============================ ============== ================
+Outputs over 320 ps          146            1 (335.4 ps)
+Worst output edge            845.6 ps       335.4 ps
+``opr_data[20]`` setup       +16.2 ps       +131.9 ps
+Slew violations for repair   247            57
+Setup after repair           +15.1 ps       +15.7 ps
+============================ ============== ================
+
+Detailed routing ended with 0 violations in 33 minutes.
+
+3 Extraction
+============
+
+The final stage's extraction read setup -36.19 ps on one endpoint, hold
+-0.66 ps and 11 slew violations. The miss was ``opr_data[57]``, whose last
+repeater stood at the east end of the band, 47 um below its pin: the net
+took 176 um of M7 and 35 um of M3 for that distance, since the nets of
+every pin above the band climbed in the same few microns at the east end,
+and it reached the pin at 556 ps::
+
+    port_repeater2088/Y (BUFx4f)   57.8 fF   181.8 ps   856.7 ps
+    opr_data[57] (out)                        555.8 ps  1041.1 ps
+    slack (VIOLATED)                                     -36.2 ps
+
+The threshold-voltage swap took 5 cells to SLVT and left setup +0.82 ps,
+hold -0.66 ps and 5 slew violations.
+
+4 Port buffers in the final ECO
+===============================
+
+The repair with rerouting stopped at its slew repair (``invalid command
+name "NULL"``): the repair's list of nets cannot name a port's database
+net, and the ports are slew violators now that the SDC limits them. The
+top's own ECO step (``eco_pin_buffers.tcl``) now gives each output within
+15% of its limit a BUFx6f that drives the pin, under a north or south pin
+or, for an east pin above or below the band, twice its distance from the
+band west of the east end, as placement does for the inputs' buffers. It
+buffered 10 outputs (``opr_data[57]`` at (130.5, 185.9) um). The repair
+then took 2 nets, hold repair 6 endpoints, and 50 nets were routed again
+without violations. The second extraction and swap:
+
+==================== ============== ============== ==============
+Final stage          Before swap    After swap     After reroute
+                                                   and second swap
+==================== ============== ============== ==============
+Setup at SS          -36.19 ps      +0.82 ps       +4.76 ps
+Hold at FF           -0.66 ps       -0.66 ps       +4.64 ps
+Slew violations      11             5              0
+Cells to SLVT        --             5              4
+==================== ============== ============== ==============
+
+The final stage took 42.5 minutes.
+
+5 Run 049, the staggered last repeater
+======================================
+
+Run 049 (commit 45e6a86, in a checkout of its own) put the last repeater
+of each east pin above or below the band twice its distance from the band
+west of the east end, at placement, with 663 repeaters. Its global route
+repaired 138 slew violations (run 048: 57) and ended at +15.0 ps. It was
+stopped in detailed routing once run 048's final stage had met every
+limit, and the placement rule was withdrawn (commit 2c779bb), so the flow
+of this record is that of run 048.
