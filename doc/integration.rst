@@ -19,9 +19,11 @@ Interface*. These notes give what the chip needs to place, clock, constrain
 and power the block, and list the files handed over.
 
 Figures name the run whose databases they come from (the run table in
-``runs/``). The base revision is signed off in run 045, on the partition of
-run 043 (rebuilt unchanged in run 044) and the top of run 045. Figures
-marked *est.* rest on the typical-only macro model (section 7).
+``runs/``). The base revision is signed off on the partition of run 044
+and the top of run 048, and the ECO revision on that partition's ECO and
+the same top with five cells swapped to SLVT. Figures measured on run 045,
+whose partition is the same, were not taken again on run 048's top.
+Figures marked *est.* rest on the typical-only macro model (section 7).
 
 2 Clocks
 ========
@@ -232,7 +234,7 @@ write port while the flag is     result of the lowest bus  buffer head, ahead of
 high                             first
 entries a bank can hold          ``BUFFER_DEPTH`` + 5      ``BUFFER_DEPTH`` + 2
 ports, pins, clocks, budgets     as above                  unchanged
-state                            signed off (run 045)      not yet built
+state                            signed off (run 048)      signed off (ECO of run 044)
 ================================ ========================= ==================================
 
 Seen from the ports, ``req_stall`` rises earlier in the ECO revision, as
@@ -318,11 +320,11 @@ built for the base revision.
 
 The weaknesses below are known, and none of them is a failing check.
 
-* The views' output arcs are taken with a sharp edge at the clock pin, so a
-  view launches its outputs about 10 ps early at FF behind the slow edge
-  that the clock tree delivers. Found by reasoning (run 044) and not
-  measured. Flat timing across both levels, which reads the real edge,
-  meets setup by 9.2 ps and hold by 5.6 ps (run 045).
+* The views' clock-to-output arcs are tables over the clock pin's edge,
+  and the fast view takes the earliest paths, but on the worst
+  partition-launched hold path the fast view still reads 5.5 ps later than
+  flat timing (run 045's top, record 046). The cause is not traced. These
+  paths hold by 63 ps or more in flat timing.
 * The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the top's
   views end at the partitions' clock pins and leave out the latency inside
   the partitions. The slow view gives 360.0 ps and 142.6 ps, where the

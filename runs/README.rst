@@ -65,7 +65,10 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 044   rf_partition sign-off run     +13.0     0         +5.6      0         0     4,270
 044   rf_top       sign-off run     +5.6      0         +3.8      0         0     1,993
 045   rf_top       sign-off run     +3.1      0         +7.4      0         0     1,993
-046   rf_top       final ECO (part) -30.1     -30.1     +1.2      0         0     --
+046   rf_top       final ECO        -28.5     -28.5     +0.3      0         0     --
+047   rf_top       global route     +15.1     0         +10.1     0         --    --
+048   rf_top       sign-off run     +1.7      0         +5.3      0         0     2,251
+049   rf_top       global route     +15.0     0         +10.0     0         --    --
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -130,3 +133,12 @@ from an empty build folder on the flow of run 043; its partition equals run
 views whose setup checks are tables over the data edge, on run 044's
 partition, and both levels end in SIGNOFF PASS with every project check
 passing (record 045).
+
+Run 046's final ECO ended after its record was written, with setup -28.5
+ps and 51 slew violations at extraction (record 047). Run 047 held the
+outputs to a 320-ps edge and limited fanout to 32, and was stopped in
+detailed routing since its global route left 146 outputs over the limit
+(record 047). Run 048 put repeaters on the outputs at placement and port
+buffers in the final ECO, and the top ends in SIGNOFF PASS on run 044's
+partition; run 049 tried a staggered last repeater and was stopped in
+detailed routing (record 048).
