@@ -24,6 +24,11 @@ HANDOFF_VIEWS_base = $(PARTITION_BUILD)/views
 HANDOFF_VIEWS_eco  = $(PARTITION_BUILD)/views_eco
 HANDOFF_VIEWS      = $(HANDOFF_VIEWS_$(REVISION))
 
+# The stamp whose content heads the views' own: the base's final stage, or
+# the ECO's stamp
+HANDOFF_STAGE_base = $(PARTITION_BUILD)/results/asap7/rf_partition/base/stamps/final
+HANDOFF_STAGE_eco  = $(PARTITION_BUILD)/results/asap7/rf_partition/eco/stamp
+
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS), \
                    $(addprefix $(HANDOFF_RESULTS_$(level))/6_final.,odb gds v spef)) \
                  $(HANDOFF_VIEWS)/rf_partition.lef \
@@ -68,7 +73,7 @@ handoff-eco:
 handoff-files: $(HANDOFF_FILES)
 
 # The partition's views are kept or written again by the content of its
-# final stage, whose stamp heads the views' own (the partition-views rule),
+# final stage or ECO, whose stamp heads the views' own (the views' rules),
 # so a view whose stamp names another final stage belongs to another
 # database. File dates do not tell, since a kept stage's results are dated
 # anew.
@@ -80,10 +85,10 @@ handoff-inputs:
 	    fi; \
 	done; \
 	[ $$missing = 0 ] || exit 1; \
-	final=$$(cat $(HANDOFF_RESULTS_rf_partition)/stamps/final 2>/dev/null); \
-	views=$$(head -1 $(HANDOFF_VIEWS)/stamp 2>/dev/null); \
+	final=$$(cat $(HANDOFF_STAGE_$(REVISION)) 2>/dev/null); \
+	views=$$(head -n $$(cat $(HANDOFF_STAGE_$(REVISION)) 2>/dev/null | wc -l) $(HANDOFF_VIEWS)/stamp 2>/dev/null); \
 	if [ -z "$$final" ] || [ "$$final" != "$$views" ]; then \
-	    echo "handoff: the views in $(HANDOFF_VIEWS) are not stamped with the final stage of $(HANDOFF_RESULTS_rf_partition) (views '$$views', stage '$$final')"; \
+	    echo "handoff: the views in $(HANDOFF_VIEWS) are not stamped with $(HANDOFF_STAGE_$(REVISION)) (views '$$views', stage '$$final')"; \
 	    exit 1; \
 	fi; \
 	echo "handoff: every input of revision $(REVISION) found"
