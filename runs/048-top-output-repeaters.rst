@@ -90,3 +90,49 @@ repaired 138 slew violations (run 048: 57) and ended at +15.0 ps. It was
 stopped in detailed routing once run 048's final stage had met every
 limit, and the placement rule was withdrawn (commit 2c779bb), so the flow
 of this record is that of run 048.
+
+6 Sign-off of both revisions
+============================
+
+Sign-off ran with ``--record`` in checkouts of commits 157f421 (the
+partitions) and 2c779bb (the tops, with the ECO top's stage and
+configuration of 1adc597 and the hand-off rule of 9fc88e6), on this run's
+build. The base partition's stages are run 044's. The ECO partition is
+``make partition-eco`` on it, built once on branch work and kept by its
+stamp, whose first line was written again for the base's stage stamp of
+the new hash (the base's ``6_final.odb`` is the same file, sha1 a3c36b2).
+The first runs of three configurations failed only on pending rows that
+had been met (``nothing fails under the pending row``); each was run
+again with those rows removed. The first run of the ECO top failed setup
+at ``u_partition_0/rst_n`` by 7.6 ps on the ECO views, which ``make
+top-eco`` then mended with five cells swapped to SLVT; its next run failed
+``levels`` until the ECO partition had a run of its own in the same build.
+
+================== ============= ========== ========== ========== ========
+Configuration      Verdict       Setup SS   Hold FF    Power      Checks
+================== ============= ========== ========== ========== ========
+rf_partition       SIGNOFF PASS  +13.0 ps   +5.6 ps    25.3 mW    29
+rf_top             SIGNOFF PASS  +1.7 ps    +5.3 ps    161.4 mW   30
+rf_partition_eco   SIGNOFF PASS  +0.2 ps    +5.6 ps    25.3 mW    30
+rf_top_eco         SIGNOFF PASS  +3.3 ps    +4.1 ps    161.6 mW   31
+================== ============= ========== ========== ========== ========
+
+Setup in shift mode is +5,448 ps on the partition and +1,023 ps on the
+top, and TNS is 0 in every mode. The ECO added 43 cells, removed 14,
+resized 345 and moved 156 (``eco_cells`` 199 against 400). The top's
+static drop is 1.899% and the partition's 0.235%.
+
+``make check-all`` on the base databases::
+
+    PASS scan rf_top: 27 chains of 418 to 1152 flops (29212 scan flops) shift a 1186-bit pattern at 100 MHz
+    PASS flat rf_top flat: setup at SS and hold at FF met in func, shift
+    PASS clock insertion 500.0 ps, skew 76.7 ps through the hierarchy; each level within its share
+    PASS usage SLVT 1.6% of the block's cells, partition start 54.41%, 4 channels of at most 10 um
+
+with the reset checks passing on the RTL and both netlists, flat setup +4.9
+ps at SS and hold +5.6 ps at FF in func (+1,023.0 ps and +8.0 ps in
+shift). On the ECO revision the scan shift passed on all 27 chains (29,236
+flops, the partition's chain 0 of 1,156) and the reset checks passed on the
+patched RTL and both ECO netlists. The ECO revision's flat timing, clock
+and usage checks and the sustained-rate check of both revisions were still
+running when this record was written, and are not recorded here.
