@@ -131,8 +131,16 @@ static drop is 1.899% and the partition's 0.235%.
 
 with the reset checks passing on the RTL and both netlists, flat setup +4.9
 ps at SS and hold +5.6 ps at FF in func (+1,023.0 ps and +8.0 ps in
-shift). On the ECO revision the scan shift passed on all 27 chains (29,236
-flops, the partition's chain 0 of 1,156) and the reset checks passed on the
-patched RTL and both ECO netlists. The ECO revision's flat timing, clock
-and usage checks and the sustained-rate check of both revisions were still
-running when this record was written, and are not recorded here.
+shift). The sustained-rate check ran the workload at depths 4, 8 and 12
+in both revisions and read 6.000 reads and 3.000 writes a cycle in all
+six.
+
+``make check-all-eco`` on the ECO revision passed scan shift on all 27
+chains (29,236 flops, the partition's chain 0 of 1,156), the reset checks
+on the patched RTL and both ECO netlists, flat timing (setup +0.2 ps at SS
+and hold +5.6 ps at FF in func, +1,023.0 ps and +7.6 ps in shift), the
+clock (500.8 ps and 77.5 ps through the hierarchy, the partition 295.9 ps
+and 38.4 ps) and usage (SLVT 2.5% of 171,653 cells). Its usage check first
+failed for want of the ECO partition's synthesis and floorplan, which the
+ECO does not rebuild; it now takes the start utilization from the base's
+(``-start_results``), which the ECO keeps, and passed on the second run.

@@ -16,6 +16,7 @@ set options [check_options {
     top_config       signoff/rf_top.toml
     partition_config signoff/rf_partition.toml
     partition_count  6
+    start_results    ""
     work             build/checks/usage
 } $argv]
 dict with options {}
@@ -105,8 +106,14 @@ set failures {}
 # core; later stages are read at the latest database.
 
 set results [file dirname [dict get [check_config_files $partition_config] odb]]
-set synth     [count $results/1_synth.odb]
-set floorplan [count $results/2_floorplan.odb]
+
+# An ECO database has no synthesis or floorplan of its own: its start is
+# the base's, given by -start_results
+if {$start_results eq ""} {
+    set start_results $results
+}
+set synth     [count $start_results/1_synth.odb]
+set floorplan [count $start_results/2_floorplan.odb]
 set start [expr {100.0 * ([dict get $synth cell_um2] + [dict get $synth macro_um2]) / [dict get $floorplan core]}]
 puts [format "rf_partition start: %.0f um2 of cells and %.0f of macros over %.0f um2 of core, %.2f%% (target %.0f%%)" \
           [dict get $synth cell_um2] [dict get $synth macro_um2] [dict get $floorplan core] $start $start_target]

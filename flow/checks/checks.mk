@@ -126,4 +126,4 @@ check-clock-eco:
 	    -work $(CHECK_BUILD)/eco/clock
 
 check-usage-eco:
-	$(CHECK) usage $(CHECK_ECO_CONFIGS) -work $(CHECK_BUILD)/eco/usage
+	$(CHECK) usage $(CHECK_ECO_CONFIGS) -start_results $(CHECK_PARTITION_RESULTS) -work $(CHECK_BUILD)/eco/usage
