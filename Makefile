@@ -228,21 +228,50 @@ include flow/handoff.mk
 # of both, the sign-off command on all four configurations, and the
 # project's own checks on both revisions. Each part runs even if an earlier
 # one fails, and the target fails if any did. The figures of the four runs
-# go to runs/signoff.csv.
+# go to runs/signoff.csv. A release adds the release bars:
+# make signoff SIGNOFF_FLAGS="--record --release"
+#
+# Once the partition is routed, its ECO and sign-offs run beside the top's
+# flow, and the top's sign-off and checks beside its ECO. The flows keep
+# their own thread counts, so the databases are those of a serial run. No
+# two --record runs overlap, since each rewrites runs/signoff.csv. Each
+# part writes its log to build/make_signoff/.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_CORES ?= 5
+SIGNOFF_LOGS   = build/make_signoff
+SIGNOFF_RUN    = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+PARTITION_PINS = $(foreach revision,base eco,$(HANDOFF)/$(revision)/rf_partition/rf_partition_pins.txt)
+
 .PHONY: signoff
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory partition-views || status=1; \
-	$(MAKE) --no-print-directory top-final || status=1; \
-	$(MAKE) --no-print-directory partition-eco-synth || status=1; \
-	$(MAKE) --no-print-directory partition-views-eco || status=1; \
-	$(MAKE) --no-print-directory top-eco || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	for config in rf_partition rf_top rf_partition_eco rf_top_eco; do \
-	    signoff run signoff/$$config.toml --record || status=1; \
-	done; \
-	$(MAKE) --no-print-directory check-all || status=1; \
-	$(MAKE) --no-print-directory check-all-eco || status=1; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	status=0; \
+	part() { name=$$1; shift; \
+	    if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then \
+	        echo "$$(date -u +%H:%M) make signoff: $$name passed"; \
+	    else \
+	        echo "$$(date -u +%H:%M) make signoff: $$name FAILED, see $(SIGNOFF_LOGS)/$$name.log"; return 1; \
+	    fi; }; \
+	part partition $(MAKE) --no-print-directory partition-views || status=1; \
+	part partition-eco $(MAKE) --no-print-directory partition-eco-synth partition-views-eco & eco=$$!; \
+	part top $(MAKE) --no-print-directory top-final & top=$$!; \
+	wait $$eco || status=1; \
+	part partition-pins-base $(MAKE) --no-print-directory $(word 1,$(PARTITION_PINS)) REVISION=base || status=1; \
+	part partition-pins-eco $(MAKE) --no-print-directory $(word 2,$(PARTITION_PINS)) REVISION=eco || status=1; \
+	part signoff-rf_partition $(SIGNOFF_RUN) signoff/rf_partition.toml || status=1; \
+	part signoff-rf_partition_eco $(SIGNOFF_RUN) signoff/rf_partition_eco.toml || status=1; \
+	wait $$top || status=1; \
+	{ part handoff-base $(MAKE) --no-print-directory handoff-base && \
+	  part signoff-rf_top $(SIGNOFF_RUN) signoff/rf_top.toml; } & base=$$!; \
+	{ part top-eco $(MAKE) --no-print-directory top-eco && \
+	  part handoff-eco $(MAKE) --no-print-directory handoff-eco; } & revision=$$!; \
+	wait $$base || status=1; \
+	part check-all $(MAKE) --no-print-directory check-all & checks=$$!; \
+	wait $$revision || status=1; \
+	part signoff-rf_top_eco $(SIGNOFF_RUN) signoff/rf_top_eco.toml || status=1; \
+	part check-all-eco $(MAKE) --no-print-directory check-all-eco || status=1; \
+	wait $$checks || status=1; \
+	grep -h "^SIGNOFF \|^PASS \|^FAIL " $(SIGNOFF_LOGS)/*.log; \
 	exit $$status
 
 # ============================================================================
