@@ -228,18 +228,16 @@ include flow/handoff.mk
 # of both, the sign-off command on all four configurations, and the
 # project's own checks on both revisions. Each part runs even if an earlier
 # one fails, and the target fails if any did. The figures of the four runs
-# go to runs/signoff.csv. A release adds the release bars:
-# make signoff SIGNOFF_FLAGS="--record --release"
+# go to runs/signoff.csv.
 #
 # Once the partition is routed, its ECO and sign-offs run beside the top's
 # flow, and the top's sign-off and checks beside its ECO. The flows keep
 # their own thread counts, so the databases are those of a serial run. No
 # two --record runs overlap, since each rewrites runs/signoff.csv. Each
 # part writes its log to build/make_signoff/.
-SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 5
 SIGNOFF_LOGS   = build/make_signoff
-SIGNOFF_RUN    = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+SIGNOFF_RUN    = signoff run -j $(SIGNOFF_CORES) --record
 PARTITION_PINS = $(foreach revision,base eco,$(HANDOFF)/$(revision)/rf_partition/rf_partition_pins.txt)
 
 .PHONY: signoff
@@ -272,6 +270,26 @@ signoff:
 	part check-all-eco $(MAKE) --no-print-directory check-all-eco || status=1; \
 	wait $$checks || status=1; \
 	grep -h "^SIGNOFF \|^PASS \|^FAIL " $(SIGNOFF_LOGS)/*.log; \
+	exit $$status
+
+# A release: make signoff, then the release bars on all four
+# configurations, which compare their figures with the record just
+# written. The command takes --release and --record only in runs of their
+# own. Each top runs after its partition, whose run its levels check
+# reads, and the two revisions side by side.
+RELEASE_RUN = signoff run -j $(SIGNOFF_CORES) --release
+
+.PHONY: release
+release: signoff
+	@status=0; \
+	release() { for config in "$$@"; do \
+	    $(RELEASE_RUN) signoff/$$config.toml > $(SIGNOFF_LOGS)/release-$$config.log 2>&1 || return 1; \
+	done; }; \
+	release rf_partition rf_top & base=$$!; \
+	release rf_partition_eco rf_top_eco & revision=$$!; \
+	wait $$base || status=1; \
+	wait $$revision || status=1; \
+	tail -q -n 1 $(SIGNOFF_LOGS)/release-*.log; \
 	exit $$status
 
 # ============================================================================
