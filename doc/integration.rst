@@ -19,10 +19,12 @@ Interface*. These notes give what the chip needs to place, clock, constrain
 and power the block, and list the files handed over.
 
 Figures name the run whose databases they come from (the run table in
-``runs/``). The base revision is signed off on the partition of run 044
-and the top of run 048, and the ECO revision on that partition's ECO and
-the same top with five cells swapped to SLVT. Figures measured on run 045,
-whose partition is the same, were not taken again on run 048's top.
+``runs/``). Release 1.0 is the databases of run 050, which rebuilt both
+revisions from their sources and gave every sign-off figure of the runs
+before it: the partition of run 044, the top of run 048, the partition's
+ECO and the same top with five cells swapped to SLVT. Figures measured on
+run 045, whose partition is the same, were not taken again on the later
+tops.
 Figures marked *est.* rest on the typical-only macro model (section 7).
 
 2 Clocks
@@ -234,7 +236,7 @@ write port while the flag is     result of the lowest bus  buffer head, ahead of
 high                             first
 entries a bank can hold          ``BUFFER_DEPTH`` + 5      ``BUFFER_DEPTH`` + 2
 ports, pins, clocks, budgets     as above                  unchanged
-state                            signed off (run 048)      signed off (ECO of run 044)
+state                            released (run 050)        released (run 050)
 ================================ ========================= ==================================
 
 Seen from the ports, ``req_stall`` rises earlier in the ECO revision, as
@@ -339,8 +341,8 @@ The weaknesses below are known, and none of them is a failing check.
 * The kit's one extraction rule set gives no spread of parasitics between
   corners, so the SPEF files of all three corners are one extraction.
 * Every figure through a macro rests on its typical-only model (section 7).
-* The flow of this checkout has not been run whole from an empty build
-  folder in one run. Run 044 did so at the commit before the last change
-  to the views, and run 045 rebuilt the views and the top from its
-  floorplan on run 044's inputs.
-* The ECO revision is not built, and its files are not delivered yet.
+* Run 050 built the release from an empty build folder in two parts: a
+  first ``make signoff``, stopped in the top's detailed routing, and
+  ``make release`` one commit later in the same folder, which kept the
+  stages already recorded by the content of their inputs.
+* The ECO partition's setup margin is 0.2 ps at SS.

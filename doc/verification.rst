@@ -165,6 +165,14 @@ the banks clear, their flags are set, so every cycle is held, requests are
 ignored and results wait in the buffers, and ``quiet`` stays low, so no
 debug read is made. The first advance cycle follows the last row.
 
+At a release the partition's own bench (``tb/rf_partition_tb.sv``) does
+not count, and ``debug_parity_error`` stuck at 0 in the partition
+(``rtl/rf_partition.v``, the capture of the debug read's parity) survives
+as well, in both revisions (release runs of run 050). Only that bench
+catches it. Why the top's bench misses it, although its debug-parity run
+reads injected and clean rows, is not traced. The release bars pass with
+both survivors, and the top's bench has no better test for this one yet.
+
 The top's whole sign-off run 032 drew a mutant of the top that survived
 (29 of 30 caught, 20 of 20 in control logic). The enable of the debug read's
 parity-error register (``rtl/rf_debug.v`` line 249, ``state == S_READ &&
@@ -346,7 +354,8 @@ with the tail at the right slot. The sweep puts them there, and a copy of the
 ECO RTL with that mutation fails the eco_head run (``port 0 index 08 ...
 opr_data ...``) while conflict, forward, hold and random seed 2 pass on it.
 
-Two mutants of the partition survive in the ECO revision:
+Two mutants of the partition survive in the ECO revision with the
+partition's own bench, and a third at a release (section 4):
 
 * ``banks[2].bank.clear_row[3]`` inverted, as in the base revision
   (section 4).

@@ -69,6 +69,10 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 047   rf_top       global route     +15.1     0         +10.1     0         --    --
 048   rf_top       sign-off run     +1.7      0         +5.3      0         0     2,251
 049   rf_top       global route     +15.0     0         +10.0     0         --    --
+050   rf_partition sign-off run     +13.0     0         +5.6      0         0     4,270
+050   rf_top       sign-off run     +1.7      0         +5.3      0         0     2,251
+050   rf_partition ECO sign-off run +0.2      0         +5.6      0         0     4,275
+050   rf_top       ECO sign-off run +3.3      0         +4.1      0         0     2,251
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -142,3 +146,9 @@ detailed routing since its global route left 146 outputs over the limit
 buffers in the final ECO, and the top ends in SIGNOFF PASS on run 044's
 partition; run 049 tried a staggered last repeater and was stopped in
 detailed routing (record 048).
+
+Run 050 is release 1.0: ``make signoff`` from an empty build folder at
+commit 21267a6, stopped in the top's detailed routing once its sign-off
+runs had been refused, then ``make release`` at commit 4024898 in the same
+folder. Both revisions end in SIGNOFF PASS at both levels with the figures
+of runs 044 and 048, and the release runs pass (record 050).
