@@ -136,7 +136,8 @@ apb_pslverr    out   1     transfer failed
 A physical index is 8 bits, ``{file, number[6:0]}`` with file 0 for GR and 1
 for FR. Every register holds 82 bits. A GR value uses bits 64:0 with the NaT
 bit in bit 64. The block stores and returns all 82 bits of every result. The
-constant registers below are never stored and never read from a macro.
+constant registers below are never stored, and a read request never takes
+them from a macro (a debug read does, section 9.1).
 
 ============ =============================================== ================
 Register     Read value                                      Writes
@@ -167,14 +168,13 @@ cycle t+3 or later is not seen. Without holds (section 4.2) this gives the
 outcomes below for a read of register P presented in cycle t and a result for
 P presented in cycle t+d.
 
-========== ========================================
+========== ==================================================================
 d          Operand returned
-========== ========================================
--5 or less the result (from a macro or a buffer)
--4 to 0    the result (forwarded)
-1, 2       the result (forwarded)
+========== ==================================================================
+-1 or less the result (from its macro row once written there, else forwarded)
+0 to 2     the result (forwarded)
 3 or more  the older value
-========== ========================================
+========== ==================================================================
 
 Results on different buses in one cycle are ordered by bus number: bus 2 is
 the youngest. When two buses carry the same index in one cycle, the higher
@@ -352,13 +352,15 @@ debug read among traffic                       section 9.2
 ===============
 
 The registers are listed below. Unmapped addresses read 0 and complete with
-``apb_pslverr``; writes to read-only registers are ignored.
+``apb_pslverr``. Reserved bits read 0. A write to a read-only register is
+ignored and completes without ``apb_pslverr``.
 
 ======= ================== ==== ============================================
 Address Name               Type Fields
 ======= ================== ==== ============================================
 0x000   RF_ID              RO   ``32'h5246_0001``
-0x004   RF_STATUS          RO   [0] core in reset, [1] rows being cleared,
+0x004   RF_STATUS          RO   [0] core in reset, [1] rows being cleared
+                                (also high while the core is in reset),
                                 [2] parity log valid, [3] any overflow
 0x008   RF_PARITY_LOG      RO   [31] valid, [10:8] partition, [7:0] index
 0x00C   RF_OVERFLOW        RO   bit ``4p+b``: bank b of partition p lost a
@@ -376,13 +378,21 @@ Address Name               Type Fields
 
 Register reads and writes take no wait states, except a write to
 ``RF_DEBUG_CTRL``, which completes when the operation has completed in the
-core. Its operations are 0 read, 1 write and 2 clear errors (the parity log
-and the overflow flags). Operation 3 completes at once with
-``apb_pslverr``. Word 0 selects bits 31:0, word 1 bits 63:32 and word 2 bits
-81:64.
+core, and a transfer that starts before the APB domain has left reset, two
+``apb_pclk`` edges after ``apb_presetn`` rises, which waits until it has.
+
+The operations of ``RF_DEBUG_CTRL`` are 0 read, 1 write and 2 clear errors
+(the parity log and the overflow flags). Operation 3 completes at once with
+``apb_pslverr``. A write that completes at once with ``apb_pslverr``
+(operation 3, or the core in reset) leaves the register unchanged, and any
+other write loads it. Word 0 selects bits 31:0, word 1 bits 63:32 and word 2
+bits 81:64. Word 3 reads 0. An access that completes with ``apb_pslverr``
+leaves ``RF_DEBUG_RDATA`` and ``RF_DEBUG_RSTATUS`` unchanged.
 
 ``RF_PARITY_LOG`` holds the first operand parity error after it was cleared,
-with the partition (read port) and the physical index.
+with the partition (read port) and the physical index. An error counts in
+the advance cycle in which its operand is taken (section 4.2). Of several in
+one cycle, the lowest port is logged.
 
 9 Debug access
 ==============
@@ -397,7 +407,9 @@ flight and every buffer is empty, and then makes the access.
 
 * A read takes the chosen partition's macro row of the index. The word
   selected by ``RF_DEBUG_CTRL[13:12]`` is returned in ``RF_DEBUG_RDATA`` and the
-  row's parity is checked.
+  row's parity is checked. A read of GR0, FR0 or FR1 returns its macro row,
+  which holds zero. A read of partition 6 or 7 completes without
+  ``apb_pslverr`` and returns 0 with no parity error.
 * A write puts the value of the ``RF_DEBUG_WDATA`` registers on result bus 0,
   so every partition takes it. A write to a constant register is discarded.
 * A clear empties ``RF_PARITY_LOG`` and ``RF_OVERFLOW``.
@@ -427,18 +439,21 @@ Event             Outcome
                   EC, ``RF_PARITY_LOG`` and ``RF_OVERFLOW`` are cleared;
                   ``req_stall`` is high, results are
                   ignored, ``opr_valid`` is low; a debug access that the core
-                  had acknowledged completes with its data; any other in
-                  flight completes with ``apb_pslverr`` once the rows are
-                  cleared; one started during the reset completes at once
-                  with ``apb_pslverr``
+                  had acknowledged completes with its data; any other whose
+                  request had been raised completes with ``apb_pslverr`` once
+                  the rows are cleared; one still waiting for the core side,
+                  or started during the reset, completes with ``apb_pslverr``
+                  as soon as the APB side sees the reset
 ``rst_n`` rises   after two cycles of synchronization each bank writes zero
                   with correct parity into its 64 rows in 64 cycles, with
                   ``req_stall`` high; the first advance cycle follows
 ``apb_presetn``   the APB domain's registers (``RF_INJECT`` and the
 low               ``RF_DEBUG_*`` registers) are cleared and ``apb_pready`` is
                   low; ``RF_PARITY_LOG`` and ``RF_OVERFLOW`` report core
-                  state and keep their values; a debug access in flight
-                  completes in the core and its result is dropped
+                  state and keep their values; a debug access whose request
+                  had been raised (*Dugite-RF Design Specification*, section
+                  7.1) completes in the core and its result is dropped; one
+                  that had not is not made
 ================= ==========================================================
 
 After a core reset PR0 is 1 and every other predicate is 0, LC, EC and the

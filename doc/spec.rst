@@ -332,9 +332,10 @@ sees the acknowledge, with ``apb_pslverr`` if the error bit is set.
 After a core reset the core side stays busy until the rows are cleared, and
 then answers a request that is still high with an error acknowledge and no
 access. So an access acknowledged before the core reset completes with its
-data, and any other access in flight completes with ``apb_pslverr`` once the
-rows are cleared. An access started while the APB side sees the core in reset
-raises no request and completes at once with ``apb_pslverr``.
+data, and any other whose request had been raised completes with
+``apb_pslverr`` once the rows are cleared. An access still waiting for the
+core side, or started during the core reset, raises no request and completes
+with ``apb_pslverr`` as soon as the APB side sees the reset.
 
 The debug model of section 11 found that a handshake without the busy status
 and the error acknowledge fails in three ways: a request raised just before
@@ -346,9 +347,13 @@ transfer could complete on the old acknowledge.
 -------------
 
 The core side raises the debug stall and waits for ``quiet`` from the chosen
-partition (from all six for a write). ``quiet`` is high when HOLD has been
-high for two cycles, RR and RD are empty, every buffer is empty and the
-rows are cleared. It then makes the access:
+partition (from all six for a write). ``quiet`` is registered. It is high in
+cycle c when HOLD was high in cycles c-1 and c-2 and, in cycle c-1, no result
+was presented on the buses (one for a constant register included), RR, RD
+and every buffer were empty and the rows were cleared. It can therefore be
+high in the first advance cycle after a held run, so the core side samples
+it only from the fourth cycle of its debug stall. The core side then makes
+the access:
 
 * Read: a one-cycle ``debug_read`` to the partition, whose macro read port is
   free. ``debug_data`` and ``debug_parity_error`` are valid three cycles later
