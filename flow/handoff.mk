@@ -175,15 +175,21 @@ $(HANDOFF_OUT)/rf_partition/rf_partition_%_latency.txt: $(HANDOFF_VIEWS)/rf_part
 
 # Written as the partition's are, one corner a session, on the revision's
 # partition views. The session at the slow corner also writes the abstract.
+# The clock tree arcs are then carried through the partitions to their own
+# sinks.
 HANDOFF_TOP_VIEWS = $(HANDOFF_WORK)/rf_top/views
 
 $(HANDOFF_OUT)/rf_top/rf_top_%.lib $(HANDOFF_OUT)/rf_top/rf_top_%_latency.txt: \
         $(HANDOFF_RESULTS_rf_top)/6_final.odb $(HANDOFF_RESULTS_rf_top)/6_final.spef \
-        $(HANDOFF_VIEWS)/rf_partition_%.lib flow/rf_top/rf_top.sdc flow/common/write_views.tcl
+        $(HANDOFF_VIEWS)/rf_partition_%.lib $(HANDOFF_VIEWS)/rf_partition_%_latency.txt \
+        flow/rf_top/rf_top.sdc flow/common/write_views.tcl flow/handoff/tree_arcs.tcl
 	mkdir -p $(@D) $(HANDOFF_TOP_VIEWS)
 	$(HANDOFF_FLOW_rf_top) CORNERS=$* VIEW_DIR=$(HANDOFF_TOP_VIEWS) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=handoff_views_$* run
-	cp $(HANDOFF_TOP_VIEWS)/rf_top_$*.lib $(HANDOFF_TOP_VIEWS)/rf_top_$*_latency.txt $(@D)
+	tclsh flow/handoff/tree_arcs.tcl $(HANDOFF_TOP_VIEWS)/rf_top_$*.lib \
+	    $(HANDOFF_TOP_VIEWS)/rf_top_$*_latency.txt $(HANDOFF_VIEWS)/rf_partition_$*_latency.txt \
+	    $(@D)/rf_top_$*.lib
+	cp $(HANDOFF_TOP_VIEWS)/rf_top_$*_latency.txt $(@D)
 
 $(HANDOFF_OUT)/rf_top/rf_top.lef: $(HANDOFF_OUT)/rf_top/rf_top_slow.lib
 	cp $(HANDOFF_TOP_VIEWS)/rf_top.lef $@

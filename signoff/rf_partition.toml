@@ -40,8 +40,8 @@ plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
 # Modes
 # ----------------------------------------------------------------------------
 
-# One SDC serves both modes; it reads SIGNOFF_MODE for the period and the
-# case analysis on scan_en.
+# One SDC serves both modes. It reads SIGNOFF_MODE for the period and for
+# scan_en, held low in func and timed from its port in shift.
 [[mode]]
 name = "func"
 sdc  = ["flow/rf_partition/rf_partition.sdc"]

@@ -40,8 +40,9 @@ lib  = { slow = "$partition/rf_partition_slow.lib", fast = "$partition/rf_partit
 # Modes
 # ----------------------------------------------------------------------------
 
-# One SDC serves both modes. It reads SIGNOFF_MODE for the core period and
-# the case analysis on scan_en and test_mode.
+# One SDC serves both modes. It reads SIGNOFF_MODE for the core period, the
+# case analysis on test_mode, and scan_en, held low in func and timed from
+# its port in shift.
 [[mode]]
 name = "func"
 sdc  = ["flow/rf_top/rf_top.sdc"]

@@ -20,6 +20,7 @@ set options [check_options {
     sdc               flow/rf_top/rf_top.sdc
     macro_lib         build/rf_partition/views/fakeregfile_64x64.lib
     instances         {u_partition_0 u_partition_1 u_partition_2 u_partition_3 u_partition_4 u_partition_5}
+    partition_scan    4270
     modes             {func shift}
     work              build/checks/flat
     seconds           3600
@@ -152,7 +153,7 @@ proc source {args} {
 }]
         puts $output "source [file normalize $sdc]"
         puts $output {if {[info procs ::clock_arrival::latencies_all] eq ""} {error "FLAT: the SDC did not source the arrival helper"}}
-        puts $output [string map [list @CHECK@ $check] {
+        puts $output [string map [list @CHECK@ $check @INSTANCES@ $instances] {
 # Drivers without parasitics, those that drive no load left out (unused
 # macro outputs, the tree's dummy loads, unused port bits)
 sta::redirect_string_begin
@@ -209,6 +210,42 @@ if {[llength $paths]} {
     puts "FLAT register slack none"
 }
 report_checks -path_delay @CHECK@ -group_path_count 1 -format full_clock_expanded -digits 1
+
+# In shift, the enable's tree from scan_en, and at SS the time at which it
+# reaches each partition's pin after the clock's mean arrival, which the
+# partition's constraints assume
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay @CHECK@ \
+                   -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths]} {
+        set path [lindex $paths 0]
+        puts [format "FLAT scan_en slack %.1f %s" [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+    } else {
+        puts "FLAT scan_en slack none"
+    }
+    if {"@CHECK@" eq "max"} {
+        set reference [mean_clock_arrival clk]
+        foreach instance {@INSTANCES@} {
+            set latest ""
+            foreach pin [get_pins -quiet -of_objects [get_nets $instance/scan_en]] {
+                if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
+                    continue
+                }
+                foreach edge {rise fall} {
+                    set time [get_property $pin arrival_max_$edge]
+                    if {[string is double -strict $time] && ($latest eq "" || $time > $latest)} {
+                        set latest $time
+                    }
+                }
+            }
+            if {$latest eq ""} {
+                puts "FLAT scan_en pin $instance none"
+            } else {
+                puts [format "FLAT scan_en pin %s %.1f" $instance [expr {$latest - $reference}]]
+            }
+        }
+    }
+}
 }]
         close $output
 
@@ -240,12 +277,24 @@ report_checks -path_delay @CHECK@ -group_path_count 1 -format full_clock_expande
                 puts "  $name: $kind parasitics on $pin"
             } elseif {[regexp {^FLAT reference (.*)$} $line -> value]} {
                 dict set found reference $value
+            } elseif {[regexp {^FLAT scan_en slack (-?[0-9.]+|none)(?: (\S+))?$} $line -> value endpoint]} {
+                dict set found scan_en $value
+                dict set found scan_endpoint $endpoint
+            } elseif {[regexp {^FLAT scan_en pin (\S+) (-?[0-9.]+|none)$} $line -> instance value]} {
+                dict set found scan_pins $instance $value
             } elseif {[regexp {^(worst slack|tns|FLAT)} $line]} {
                 check_fail "$name: unparsed line '$line' (log $log)"
             }
         }
         close $input
-        foreach key {worst tns register unannotated partial reference} {
+        set keys {worst tns register unannotated partial reference}
+        if {$mode eq "shift"} {
+            lappend keys scan_en
+            if {$check eq "max"} {
+                lappend keys scan_pins
+            }
+        }
+        foreach key $keys {
             if {![dict exists $found $key]} {
                 check_fail "$name: no $key in the report (log $log)"
             }
@@ -261,12 +310,32 @@ report_checks -path_delay @CHECK@ -group_path_count 1 -format full_clock_expande
 puts [format "%-10s %-6s %10s %12s %12s %12s" session check "worst ps" "TNS ps" "reg-reg ps" unannotated]
 set failures {}
 dict for {name found} $results {
+    unset -nocomplain scan_en scan_endpoint scan_pins
     dict with found {
         puts [format "%-10s %-6s %10s %12s %12s %12s" $name [expr {$check eq "max" ? "setup" : "hold"}] \
                   $worst $tns $register "$unannotated+$partial"]
         puts "           mean clock arrival (ps): $reference"
         if {$worst < 0} {
             lappend failures "$name [expr {$check eq "max" ? "setup" : "hold"}] $worst ps"
+        }
+        if {[info exists scan_en]} {
+            puts "           scan_en worst slack (ps): $scan_en at $scan_endpoint"
+            if {$scan_en eq "none"} {
+                lappend failures "$name: no timed path from scan_en"
+            } elseif {$scan_en < 0} {
+                lappend failures "$name scan_en $scan_en ps"
+            }
+        }
+        if {[info exists scan_pins]} {
+            if {[dict size $scan_pins] != [llength $instances]} {
+                lappend failures "$name: scan_en reaches [dict size $scan_pins] partition pins, [llength $instances] expected"
+            }
+            dict for {instance time} $scan_pins {
+                puts "           scan_en at $instance/scan_en (ps after the mean clock arrival): $time"
+                if {$time eq "none" || $time > $partition_scan} {
+                    lappend failures "$name: scan_en reaches $instance at $time ps, after the partition's $partition_scan"
+                }
+            }
         }
         if {$unannotated || $partial} {
             lappend failures "$name $unannotated unannotated and $partial partly annotated drivers"

@@ -122,8 +122,8 @@ check-flat-eco:
 	    -partition_signoff build/signoff/rf_partition_eco -work $(CHECK_BUILD)/eco/flat
 
 check-clock-eco:
-	$(CHECK) clock $(CHECK_ECO_CONFIGS) -partition_lib build/rf_partition/views_eco/rf_partition_slow.lib \
-	    -work $(CHECK_BUILD)/eco/clock
+	$(CHECK) clock $(CHECK_ECO_CONFIGS) -partition_views build/rf_partition/views_eco \
+	    -handoff build/handoff/eco -work $(CHECK_BUILD)/eco/clock
 
 check-usage-eco:
 	$(CHECK) usage $(CHECK_ECO_CONFIGS) -start_results $(CHECK_PARTITION_RESULTS) -work $(CHECK_BUILD)/eco/usage

@@ -4,8 +4,8 @@
 
 # Run by check_clock.tcl in openroad, with CLOCK_ODB, CLOCK_LIBS, CLOCK_SDC,
 # CLOCK_RC and, for extracted parasitics, CLOCK_SPEF in the environment.
-# Latency is the midpoint of the early and late rising arrival at SS, as the
-# port budgets take it, from the clock port.
+# Latency is the midpoint of the early and late rising arrival at the
+# libraries' corner, as the port budgets take it, from the clock port.
 
 foreach library $::env(CLOCK_LIBS) {
     read_liberty $library

@@ -115,7 +115,7 @@ proc check_config_files {path} {
     return $files
 }
 
-# LVT and SLVT cells at one corner (SS, FF), the RVT buffers that give the
+# LVT and SLVT cells at one corner (SS, TT, FF), the RVT buffers that give the
 # ports' driving cell, and the macro's run-time view
 proc check_libraries {corner macro_lib} {
     set folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

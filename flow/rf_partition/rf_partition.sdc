@@ -5,7 +5,7 @@
 source /opt/signoff/sdc.tcl
 
 # Sign-off reads this file once for each mode (func, shift). The flow reads it
-# without a mode and then leaves scan_en free, so that the enable tree and the
+# without a mode and leaves scan_en free, so that the enable tree and the
 # hold of the chains are repaired at the functional clock.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
@@ -56,10 +56,9 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# Shift mode: scan_en high selects SI on every flop and opens every clock gate.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# Shift mode: scan_en is free and timed from its port at the shift budget
+# (scan ports, below), so that its tree to the SE pin of every scan flop and
+# the test enable of every clock gate is signed off for setup and hold.
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -126,8 +125,9 @@ set_input_delay  {*}$outside -min 0   [get_ports stall]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# Outside shift the scan ports take the shift budget's share of the
-# functional period (4270 of 10000 ps, so 502 ps).
+# In shift the scan ports are reached 4270 ps after the clock (the table
+# above), scan_en included. Outside shift they take the shift budget's share
+# of the functional period (4270 of 10000 ps, so 502 ps).
 set scan_delay 502
 if {$mode eq "shift"} {
     set scan_delay 4270

@@ -72,10 +72,12 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
-# Shift mode: scan_en high selects SI and opens every clock gate, and
-# test_mode high takes the raw resets past the synchronizers.
+# Shift mode: test_mode high takes the raw resets past the synchronizers.
+# scan_en is free and timed from its port at the shift budget (scan ports,
+# below), so that its tree to the SE pin of every scan flop and the test
+# enable of every clock gate, in the top and in the six partitions, is
+# signed off for setup and hold.
 if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -131,7 +133,7 @@ set_output_delay {*}$apb -min 0    [get_ports apb_p* -filter "direction == outpu
 # ----------------------------------------------------------------------------
 
 # In shift the tester's budget is 4 ns of the 10-ns shift clock. Outside
-# shift scan_en and scan_in take the same share of the functional period
+# shift scan_in and scan_out take the same share of the functional period
 # (4000 of 10000 ps of 1176, so 470 ps), which keeps their hold repaired.
 set scan_delay 470
 if {$mode eq "shift"} {
@@ -139,7 +141,7 @@ if {$mode eq "shift"} {
 }
 
 # Chain 26 holds the apb_pclk registers, so its ports count from that clock.
-set core_scan_inputs  [get_ports scan_en]
+set core_scan_inputs  {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 26} {incr chain} {
     lappend core_scan_inputs  {*}[get_ports "scan_in\[$chain\]"]
@@ -155,16 +157,29 @@ set_input_delay  {*}$apb  -min 0           [get_ports {scan_in[26]}]
 set_output_delay {*}$apb  -max $scan_delay [get_ports {scan_out[26]}]
 set_output_delay {*}$apb  -min 0           [get_ports {scan_out[26]}]
 
-# The flow times one clock period only. scan_en changes only while the clocks
-# run at the shift period, where sign-off's shift mode times it at 10 ns, and
-# is held low in func. Its tree into six partitions spans the die and needs
-# more than one core period, so the flow allows it eight core periods
-# (9.4 ns).
-# A bound on the port, not a multicycle, because the crossing bound from clk
-# into apb_pclk outranks a multicycle and held scan_en into the APB
-# registers to one core period. Hold is checked at the same edge.
-if {$mode eq "flow"} {
-    set_max_delay 9408 -from [get_ports scan_en]
+# scan_en changes only while both clocks run at the shift period, and the
+# tester holds it low in func. In shift and in the flow it has the tester's
+# budget of 4000 ps from the mean arrival of each clock whose registers it
+# enables: clk (chains 0 to 25 and every clock gate) and apb_pclk (chain 26).
+# The bound on the port gives each path the 10,000-ps shift period, as in
+# shift, where the flow's core period is 1176 ps: so the tree from the port
+# to the last SE pin may take 10000 - 4000 - 35 ps of uncertainty = 5965 ps
+# less the flop's setup, at both levels. A bound on the port, not a
+# multicycle, because the crossing bounds between the clocks outrank a
+# multicycle and would hold scan_en into the other clock's registers to one
+# core period; the crossings' false hold paths leave each register's hold to
+# the launch from its own clock. Hold is checked at the same edge. In func
+# scan_en keeps the budget's share of the core period (470 ps), which its
+# case analysis leaves unused.
+if {$mode eq "func"} {
+    set_input_delay {*}$core -max 470 [get_ports scan_en]
+    set_input_delay {*}$core -min 0   [get_ports scan_en]
+} else {
+    set_input_delay {*}$core -max 4000 [get_ports scan_en]
+    set_input_delay {*}$core -min 0    [get_ports scan_en]
+    set_input_delay {*}$apb  -max 4000 -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb  -min 0    -add_delay [get_ports scan_en]
+    set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # In func the chains are still, and the tester reads scan_out only while it
