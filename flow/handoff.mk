@@ -156,14 +156,16 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # Partition views
 # ----------------------------------------------------------------------------
 
-# The views that the flow wrote for the top, one session a corner
+# The views that the flow wrote for the top, one session a corner, with
+# their clock tree arcs taken from the latency files
 $(HANDOFF_OUT)/rf_partition/rf_partition.lef: $(HANDOFF_VIEWS)/rf_partition.lef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_OUT)/rf_partition/rf_partition_%.lib: $(HANDOFF_VIEWS)/rf_partition_%.lib
+$(HANDOFF_OUT)/rf_partition/rf_partition_%.lib: $(HANDOFF_VIEWS)/rf_partition_%.lib \
+        $(HANDOFF_VIEWS)/rf_partition_%_latency.txt flow/handoff/tree_arcs.tcl
 	mkdir -p $(@D)
-	cp $< $@
+	tclsh flow/handoff/tree_arcs.tcl $< $@ $(HANDOFF_VIEWS)/rf_partition_$*_latency.txt
 
 $(HANDOFF_OUT)/rf_partition/rf_partition_%_latency.txt: $(HANDOFF_VIEWS)/rf_partition_%_latency.txt
 	mkdir -p $(@D)
@@ -186,9 +188,8 @@ $(HANDOFF_OUT)/rf_top/rf_top_%.lib $(HANDOFF_OUT)/rf_top/rf_top_%_latency.txt: \
 	mkdir -p $(@D) $(HANDOFF_TOP_VIEWS)
 	$(HANDOFF_FLOW_rf_top) CORNERS=$* VIEW_DIR=$(HANDOFF_TOP_VIEWS) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=handoff_views_$* run
-	tclsh flow/handoff/tree_arcs.tcl $(HANDOFF_TOP_VIEWS)/rf_top_$*.lib \
-	    $(HANDOFF_TOP_VIEWS)/rf_top_$*_latency.txt $(HANDOFF_VIEWS)/rf_partition_$*_latency.txt \
-	    $(@D)/rf_top_$*.lib
+	tclsh flow/handoff/tree_arcs.tcl $(HANDOFF_TOP_VIEWS)/rf_top_$*.lib $(@D)/rf_top_$*.lib \
+	    $(HANDOFF_TOP_VIEWS)/rf_top_$*_latency.txt $(HANDOFF_VIEWS)/rf_partition_$*_latency.txt
 	cp $(HANDOFF_TOP_VIEWS)/rf_top_$*_latency.txt $(@D)
 
 $(HANDOFF_OUT)/rf_top/rf_top.lef: $(HANDOFF_OUT)/rf_top/rf_top_slow.lib

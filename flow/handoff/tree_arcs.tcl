@@ -2,26 +2,29 @@
 # tree_arcs.tcl   top view insertion delay through the partitions
 # ============================================================================
 
-# tclsh tree_arcs.tcl VIEW TOP_LATENCY PARTITION_LATENCY OUTPUT
+# tclsh tree_arcs.tcl VIEW OUTPUT LATENCY [PARTITION_LATENCY]
 #
-# write_timing_model ends the top's clock tree arcs at the partitions' clock
-# pins, since the partitions are timing views there. A chip balances the
-# block by these arcs, so they must reach the block's own sinks: the top's
-# registers, and each partition's registers and macro clock pins at the
-# top's latency to that partition's clock pin plus its own. The latency
-# files give min, mean and max in ps, midway between early and late, as
-# the clock check measures them. The rising-edge arcs take these figures,
-# and each falling-edge arc moves with its rising one.
+# A chip balances the block by the min and max clock tree arcs of its view,
+# so they must give the earliest and latest of the block's own sinks, its
+# registers and macro clock pins. write_timing_model ends the top's arcs at
+# the partitions' clock pins, since the partitions are timing views there,
+# so at the top each partition's sinks count at the top's latency to its
+# clock pin (the macros row of the top's file) plus their own. In the
+# partition's view the tool takes undrated arrivals, up to 5.2 ps off the
+# midpoint (run 051). The latency files give min, mean and max in ps,
+# midway between early and late, as the port budgets and the clock check
+# take them. The rising-edge arcs take these figures, and each
+# falling-edge arc moves with its rising one.
 
 proc fail {message} {
     puts stderr "tree_arcs: $message"
     exit 1
 }
 
-if {[llength $argv] != 4} {
-    fail "usage: tree_arcs.tcl VIEW TOP_LATENCY PARTITION_LATENCY OUTPUT"
+if {[llength $argv] ni {3 4}} {
+    fail "usage: tree_arcs.tcl VIEW OUTPUT LATENCY \[PARTITION_LATENCY\]"
 }
-lassign $argv view_file top_file partition_file output_file
+lassign $argv view_file output_file level_file partition_file
 
 proc read_text {path} {
     if {![file readable $path]} {
@@ -57,16 +60,25 @@ proc latency_groups {path} {
 # Insertion delay through both levels
 # ----------------------------------------------------------------------------
 
-set top       [latency_groups $top_file]
-set partition [latency_groups $partition_file]
-
-lassign [dict get $partition registers] register_low  - register_high
-lassign [dict get $partition macros]    macro_low     - macro_high
-lassign [dict get $top registers]       top_low       - top_high
-lassign [dict get $top macros]          pin_low       - pin_high
-
-set insertion(min) [expr {min($top_low,  $pin_low  + min($register_low,  $macro_low))}]
-set insertion(max) [expr {max($top_high, $pin_high + max($register_high, $macro_high))}]
+set level [latency_groups $level_file]
+lassign [dict get $level registers] register_low - register_high
+lassign [dict get $level macros]    macro_low    - macro_high
+if {$partition_file eq ""} {
+    set insertion(min) [expr {min($register_low, $macro_low)}]
+    set insertion(max) [expr {max($register_high, $macro_high)}]
+    set summary [format "registers %.1f to %.1f, macros %.1f to %.1f" \
+        $register_low $register_high $macro_low $macro_high]
+} else {
+    set partition [latency_groups $partition_file]
+    lassign [dict get $partition registers] inner_register_low - inner_register_high
+    lassign [dict get $partition macros]    inner_macro_low    - inner_macro_high
+    set inner_low  [expr {min($inner_register_low, $inner_macro_low)}]
+    set inner_high [expr {max($inner_register_high, $inner_macro_high)}]
+    set insertion(min) [expr {min($register_low,  $macro_low  + $inner_low)}]
+    set insertion(max) [expr {max($register_high, $macro_high + $inner_high)}]
+    set summary [format "top registers %.1f to %.1f, partition pins %.1f to %.1f, inside the partition %.1f to %.1f" \
+        $register_low $register_high $macro_low $macro_high $inner_low $inner_high]
+}
 
 # ----------------------------------------------------------------------------
 # Arcs
@@ -119,6 +131,5 @@ foreach side {min max} {
 set handle [open $output_file w]
 puts -nonewline $handle [join $output \n]
 close $handle
-puts [format "tree_arcs: %s clock tree arcs %.1f to %.1f ps (top registers %.1f to %.1f, partition pins %.1f to %.1f, inside the partition %.1f to %.1f)" \
-    [file tail $output_file] $insertion(min) $insertion(max) $top_low $top_high $pin_low $pin_high \
-    [expr {min($register_low, $macro_low)}] [expr {max($register_high, $macro_high)}]]
+puts [format "tree_arcs: %s clock tree arcs %.1f to %.1f ps (%s)" \
+    [file tail $output_file] $insertion(min) $insertion(max) $summary]
