@@ -101,11 +101,17 @@ fast         222.0, 230.7, 240.4    88.7, 96.2, 100.8         153.1, 164.1, 182.
 ============ ====================== ========================= ======================
 
 The partition's macro clock pins arrive 248.0 to 262.7 ps (slow), 186.4 to
-198.6 ps (typical) and 151.5 to 162.0 ps (fast) after its clock pin. Note
-that the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
-top's views take the partitions' clock pins as sinks without the latency
-inside them (section 9), so the tables above, not those arcs, give the
-insertion delay.
+198.6 ps (typical) and 151.5 to 162.0 ps (fast) after its clock pin.
+
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of every view
+give the earliest and latest of these sinks at the view's corner, through
+both levels in the top's views, so a chip can balance the block by them.
+They are the figures of the latency files, midway between early and late.
+The project's clock check measures the same sinks at SS, TT and FF and
+fails when an arc differs from its figure by more than 2 ps. The
+partition's slow view of run 051 gives 248.0 and 286.1 ps. The top's views
+with these arcs have not been built yet, and the check has not run on
+them.
 
 3 Port budgets
 ==============
@@ -132,7 +138,9 @@ Ports                                Edge   Dir   Budget (ps)   Clock
 APB inputs                           south  in    4,000         apb_pclk
 ``apb_prdata``, ``apb_pready``,      south  out   4,000         apb_pclk
 ``apb_pslverr``
-``scan_en``, ``scan_in[25:0]``,      south  both  4,000 shift,  clk
+``scan_en``                          south  in    4,000 shift   clk and
+                                                                apb_pclk
+``scan_in[25:0]``,                   south  both  4,000 shift,  clk
 ``scan_out[25:0]``                                470 func
 ``scan_in[26]``, ``scan_out[26]``    south  both  4,000 shift,  apb_pclk
                                                   470 func
@@ -158,18 +166,23 @@ Port             Use                                                      Constr
                  two-flop synchronizer in the ``apb_pclk`` domain         check
 ``test_mode``    high in test, where both resets bypass their             held 0 in func, 1 in shift
                  synchronizers
-``scan_en``      scan shift enable, which selects the scan input of       held 0 in func, 1 in shift,
-                 every flop and opens every clock gate                    4,000 ps in shift
+``scan_en``      scan shift enable, which selects the scan input of       held 0 in func, 4,000 ps in
+                 every flop and opens every clock gate                    shift from both clocks
 ``scan_in``,     27 chains: 0 to 23 through the partitions (chain 4p + k  4,000 ps in shift, 470 ps in
 ``scan_out``     is chain k of partition p), 24 and 25 the top's ``clk``  func, ``scan_out`` not timed in
                  registers, 26 the ``apb_pclk`` registers                 func
 ================ ======================================================== ================================
 
 The chains hold 29,212 flops, 418 to 1,152 a chain, and shift at 100 MHz
-(the project's scan check, run 045). ``scan_en`` fans out to all six
-partitions across the die, and the flow allows it eight core periods
-(9.4 ns) to settle, so it must change only while the clocks run at the
-shift period.
+(the project's scan check, run 045). ``scan_en`` fans out to every scan
+flop and clock gate of both levels, across the die. Sign-off times it from
+the pin in shift, with 4,000 ps outside the block after the mean arrival of
+``clk`` and of ``apb_pclk``, for setup at SS and hold at FF, so it must
+change only while the clocks run at the shift period. Each partition's
+constraints take its ``scan_en`` pin to be reached 4,270 ps after the
+clock. In run 051 the partition's own tree met setup by 5,140.5 ps at SS
+and hold by 15.0 ps at FF. The top's tree, and the time at which it reaches
+the partitions' pins, have not been measured yet.
 
 5 Supply pins and bumps
 =======================
@@ -328,11 +341,6 @@ The weaknesses below are known, and none of them is a failing check.
   partition-launched hold path the fast view still reads 5.5 ps later than
   flat timing (run 045's top, record 046). The cause is not traced. These
   paths hold by 63 ps or more in flat timing.
-* The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the top's
-  views end at the partitions' clock pins and leave out the latency inside
-  the partitions. The slow view gives 360.0 ps and 142.6 ps, where the
-  block's sinks arrive up to 517.3 ps behind the constrained driver
-  (section 2.3). Found when the views were written, not corrected.
 * The hand-off SDC names one reference register for slow and fast, where
   sign-off picks one for each corner. With it, timing of the top's final
   database in the hand-off session gives setup +2.7 ps at SS and hold

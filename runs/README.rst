@@ -73,6 +73,9 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 050   rf_top       sign-off run     +1.7      0         +5.3      0         0     2,251
 050   rf_partition ECO sign-off run +0.2      0         +5.6      0         0     4,275
 050   rf_top       ECO sign-off run +3.3      0         +4.1      0         0     2,251
+051   rf_partition sign-off run     +13.0     0         +5.6      0         0     4,270
+051   rf_partition ECO sign-off run +0.2      0         +5.6      0         0     4,275
+051   rf_top       detailed route   --        --        --        0         0     --
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -152,3 +155,8 @@ commit 21267a6, stopped in the top's detailed routing once its sign-off
 runs had been refused, then ``make release`` at commit 4024898 in the same
 folder. Both revisions end in SIGNOFF PASS at both levels with the figures
 of runs 044 and 048, and the release runs pass (record 050).
+
+Run 051 rebuilt both revisions from an empty build folder with ``scan_en``
+timed in shift. Both partitions end in SIGNOFF PASS with run 050's figures
+and 4,644 more timed endpoints; the top was stopped in its final stage's
+incremental routing, before its sign-off (record 051).

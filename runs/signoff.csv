@@ -8,13 +8,13 @@ rf_partition,cell_area_um2,4270.47
 rf_partition,core_area_um2,10165.2
 rf_partition,die_area_um2,10791.5
 rf_partition,excepted_endpoints,0
-rf_partition,exceptions,2
+rf_partition,exceptions,1
 rf_partition,hold_slack_ns,0.005611
 rf_partition,period_ns,1.176
 rf_partition,power_mw,25.3049
 rf_partition,setup_slack_ns,0.013044
 rf_partition,synth_cells,24181
-rf_partition,timed_endpoints,19670
+rf_partition,timed_endpoints,24314
 rf_partition,wire_length_um,285717
 rf_partition_eco,bench_cycles,1797
 rf_partition_eco,bench_reads_per_cycle,6
@@ -26,13 +26,13 @@ rf_partition_eco,core_area_um2,10165.2
 rf_partition_eco,die_area_um2,10791.5
 rf_partition_eco,eco_cells,199
 rf_partition_eco,excepted_endpoints,0
-rf_partition_eco,exceptions,2
+rf_partition_eco,exceptions,1
 rf_partition_eco,hold_slack_ns,0.005608
 rf_partition_eco,period_ns,1.176
 rf_partition_eco,power_mw,25.3448
 rf_partition_eco,setup_slack_ns,0.000214
 rf_partition_eco,synth_cells,24328
-rf_partition_eco,timed_endpoints,19686
+rf_partition_eco,timed_endpoints,24334
 rf_partition_eco,wire_length_um,290054
 rf_top,bench_cycles,1789
 rf_top,bench_reads_per_cycle,6
