@@ -35,7 +35,8 @@ set top_insertion       250
 set top_skew            40
 
 # Largest difference between a view's clock tree arc and the insertion
-# delay measured here, in ps
+# delay measured here from the clock pin with a sharp edge, in ps. The
+# limits count from the constrained driver instead, as the budgets do.
 set arc_tolerance 2.0
 
 # Library corner and view of each corner
@@ -69,44 +70,72 @@ proc measure {level corner results libraries sdc rc} {
         set ::env(CLOCK_SPEF) [file normalize $results/6_final.spef]
     }
 
-    set log $work/${level}_$corner.log
-    set status [check_run $log $seconds openroad -threads 1 -no_init -exit $here/clock_latency.tcl]
-    if {$status} {
-        check_fail "openroad stopped with status $status on $level (log $log)"
-    }
-
+    # Behind the constrained driver, and from the pin with a sharp edge
     set groups {}
     set pins {}
+    set text ""
     set ended 0
-    set input [open $log r]
-    foreach line [split [read $input] \n] {
+    foreach kind {driver sharp} {
+        set log $work/${level}_${corner}_$kind.log
+        set ::env(CLOCK_SHARP) [expr {$kind eq "sharp"}]
+        set status [check_run $log $seconds openroad -threads 1 -no_init -exit $here/clock_latency.tcl]
+        if {$status} {
+            check_fail "openroad stopped with status $status on $level (log $log)"
+        }
+        set input [open $log r]
+        append text [read $input]
+        close $input
+    }
+    foreach line [split $text \n] {
         if {[regexp {^\[ERROR|^Error} $line]} {
             check_fail "$level: $line (log $log)"
         }
         if {![string match CLOCK* $line]} {
             continue
         }
-        if {[regexp {^CLOCK group \{([^\}]+)\} ([0-9]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+)$} $line \
-                -> group count low mean high]} {
-            dict set groups $group [list $count $low $mean $high]
-        } elseif {[regexp {^CLOCK pin \{([^\}]+)\} (-?[0-9.]+)$} $line -> pin latency]} {
-            dict set pins $pin $latency
+        if {[regexp {^CLOCK (sharp )?group \{([^\}]+)\} ([0-9]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+)$} $line \
+                -> sharp group count low mean high]} {
+            dict set groups [string trim $sharp] $group [list $count $low $mean $high]
+        } elseif {[regexp {^CLOCK (sharp )?pin \{([^\}]+)\} (-?[0-9.]+)$} $line -> sharp pin latency]} {
+            dict set pins [string trim $sharp] $pin $latency
         } elseif {[regexp {^CLOCK parasitics (.*)$} $line -> source]} {
             puts "$level at $corner: [file tail $odb], parasitics $source"
         } elseif {$line eq "CLOCK end"} {
-            set ended 1
+            incr ended
         } else {
             check_fail "$level: unparsed line '$line' (log $log)"
         }
     }
-    close $input
-    if {!$ended || ![dict size $groups]} {
-        check_fail "$level: no latency report (log $log)"
+    if {$ended != 2 || ![dict exists $groups ""] || ![dict exists $groups sharp]} {
+        check_fail "$level: no latency report, behind the driver and sharp (log $log)"
     }
-    dict for {group figures} $groups {
-        puts [format "  %-26s %6d sinks  min %6.1f  mean %6.1f  max %6.1f ps" $group {*}$figures]
+    foreach {kind label} {"" "behind the driver" sharp "sharp edge at the pin"} {
+        puts "  $label:"
+        dict for {group figures} [dict get $groups $kind] {
+            puts [format "    %-24s %6d sinks  min %6.1f  mean %6.1f  max %6.1f ps" $group {*}$figures]
+        }
+        if {![dict exists $pins $kind]} {
+            dict set pins $kind {}
+        }
     }
-    return [list $groups $pins]
+    return [list [dict get $groups ""] [dict get $pins ""] [dict get $groups sharp] [dict get $pins sharp]]
+}
+
+# Earliest and latest sink of the block: the top's registers, and each
+# partition's sinks at the top's latency to that partition's clock pin plus
+# their own
+proc block_span {partition_groups top_groups pins} {
+    lassign [span $partition_groups] partition_low partition_high
+    set times [dict values $pins]
+    set low  [expr {[tcl::mathfunc::min {*}$times] + $partition_low}]
+    set high [expr {[tcl::mathfunc::max {*}$times] + $partition_high}]
+    dict unset top_groups "rf_partition clk"
+    if {[dict size $top_groups]} {
+        lassign [span $top_groups] top_low top_high
+        set low  [expr {min($low, $top_low)}]
+        set high [expr {max($high, $top_high)}]
+    }
+    return [list $low $high]
 }
 
 # Earliest and latest sink over the groups, clock gates left out
@@ -122,7 +151,7 @@ proc span {groups} {
     return [list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]]
 }
 
-# Rising-edge values of a view's min and max clock tree arcs
+# Rising-edge values of the min and max clock tree arcs of a view's clk pin
 proc tree_arcs {view} {
     check_files [list $view]
     set input [open $view r]
@@ -134,8 +163,11 @@ proc tree_arcs {view} {
     set arcs {}
     set side ""
     set table ""
+    set pin ""
     foreach line [split $text \n] {
-        if {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> side]} {
+        if {[regexp {^\s*pin\(\"?([^")]+)\"?\)} $line -> pin]} {
+            set side ""
+        } elseif {$pin eq "clk" && [regexp {timing_type : (min|max)_clock_tree_path;} $line -> side]} {
             set table ""
         } elseif {$side ne "" && [regexp {^\s*(cell_rise|cell_fall)\(} $line -> table]} {
         } elseif {$side ne "" && $table eq "cell_rise" && [regexp {^\s*values\("([^"]*)"\);} $line -> values]} {
@@ -183,7 +215,7 @@ foreach {corner view} $corners {
     # ------------------------------------------------------------------------
 
     lassign [measure rf_partition $corner $partition_results [check_libraries $corner $macro_lib] \
-                 $partition_sdc $partition_rc] partition_groups
+                 $partition_sdc $partition_rc] partition_groups - partition_sharp
     foreach group {flop {fakeregfile_64x64 rclk} {fakeregfile_64x64 wclk}} {
         if {![dict exists $partition_groups $group]} {
             check_fail "rf_partition at $corner: no sinks in group '$group'"
@@ -200,7 +232,7 @@ foreach {corner view} $corners {
             lappend failures [format "rf_partition insertion %.1f skew %.1f" $partition_high $skew]
         }
     }
-    compare_arcs $handoff/rf_partition/rf_partition_$view.lib $partition_low $partition_high
+    compare_arcs $handoff/rf_partition/rf_partition_$view.lib {*}[span $partition_sharp]
 
     # ------------------------------------------------------------------------
     # Top and the hierarchy
@@ -208,7 +240,7 @@ foreach {corner view} $corners {
 
     set partition_lib $partition_views/rf_partition_$view.lib
     lassign [measure rf_top $corner $top_results [concat [check_libraries $corner $macro_lib] $partition_lib] \
-                 $top_sdc $top_rc] top_groups partition_pins
+                 $top_sdc $top_rc] top_groups partition_pins top_sharp sharp_pins
     if {[dict size $partition_pins] != 6} {
         check_fail "rf_top at $corner: [dict size $partition_pins] partition clock pins found, 6 expected"
     }
@@ -223,16 +255,10 @@ foreach {corner view} $corners {
         }
     }
 
-    # Every sink of the block: the top's registers, and each partition's
-    # sinks at the top's latency to that partition's clock pin plus their own.
-    dict unset top_groups "rf_partition clk"
-    set low  [expr {$pin_low + $partition_low}]
-    set high [expr {$pin_high + $partition_high}]
-    if {[dict size $top_groups]} {
-        lassign [span $top_groups] top_low top_high
-        set low  [expr {min($low, $top_low)}]
-        set high [expr {max($high, $top_high)}]
-    }
+    # Every sink of the block, behind the driver for the limits and from
+    # the pin for the views' arcs
+    lassign [block_span $partition_groups $top_groups $partition_pins] low high
+    lassign [block_span $partition_sharp $top_sharp $sharp_pins] sharp_low sharp_high
     puts [format "block at %s: insertion %.1f to %.1f ps, skew %.1f ps" $corner $low $high [expr {$high - $low}]]
     if {$corner eq "SS"} {
         set block_high $high
@@ -243,7 +269,7 @@ foreach {corner view} $corners {
             lappend failures [format "block insertion %.1f skew %.1f" $high [expr {$high - $low}]]
         }
     }
-    compare_arcs $handoff/rf_top/rf_top_$view.lib $low $high
+    compare_arcs $handoff/rf_top/rf_top_$view.lib $sharp_low $sharp_high
 }
 
 if {[llength $failures]} {

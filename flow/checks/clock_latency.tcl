@@ -22,9 +22,20 @@ if {[info exists ::env(CLOCK_SPEF)]} {
     puts "CLOCK parasitics placement"
 }
 
+# With CLOCK_SHARP, as the views are written: no driving cell, so the
+# clock pin sees a sharp edge, as a view's clock tree arcs take it
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
+set sharp [expr {[info exists ::env(CLOCK_SHARP)] && $::env(CLOCK_SHARP)}]
+if {$sharp} {
+    rename set_driving_cell sdc_set_driving_cell
+    proc set_driving_cell {args} {}
+}
 source $::env(CLOCK_SDC)
+if {$sharp} {
+    rename set_driving_cell {}
+    rename sdc_set_driving_cell set_driving_cell
+}
 set_propagated_clock [all_clocks]
 
 proc latency {object} {
@@ -87,23 +98,28 @@ foreach pin [get_pins -hierarchical {*/CLK */clk */rclk */wclk}] {
     } else {
         set group [expr {$gated ? "gated flop" : "flop"}]
     }
-    dict lappend groups $group [list [get_full_name $pin] [latency $pin]]
+    dict lappend groups $group $pin
 }
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
-dict for {group sinks} $groups {
-    set times [lmap sink $sinks {lindex $sink 1}]
-    set low  [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts [format "CLOCK group {%s} %d %.1f %.1f %.1f" $group [llength $times] $low $mean $high]
-    if {[regexp { clk$} $group]} {
-        foreach sink $sinks {
-            puts [format "CLOCK pin {%s} %.1f" {*}$sink]
+proc report {prefix} {
+    global groups
+    dict for {group sinks} $groups {
+        set times [lmap sink $sinks {latency $sink}]
+        set low  [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts [format "CLOCK ${prefix}group {%s} %d %.1f %.1f %.1f" $group [llength $times] $low $mean $high]
+        if {[regexp { clk$} $group]} {
+            foreach sink $sinks time $times {
+                puts [format "CLOCK ${prefix}pin {%s} %.1f" [get_full_name $sink] $time]
+            }
         }
     }
 }
+
+report [expr {$sharp ? "sharp " : ""}]
 puts "CLOCK end"

@@ -89,12 +89,17 @@ if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
     fail "$view_file does not give times in ps"
 }
 
+# Only the arcs of the clk pin: apb_pclk's tree ends at the top's own
+# registers, as the model writes it
 set output {}
 set arc ""
+set pin ""
 set rise_shift ""
 set changed {}
 foreach line [split $text \n] {
-    if {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> side]} {
+    if {[regexp {^\s*pin\(\"?([^")]+)\"?\)} $line -> pin]} {
+        set arc ""
+    } elseif {$pin eq "clk" && [regexp {timing_type : (min|max)_clock_tree_path;} $line -> side]} {
         set arc $side
         set rise_shift ""
         set table ""
