@@ -103,15 +103,28 @@ fast         222.0, 230.7, 240.4    88.7, 96.2, 100.8         153.1, 164.1, 182.
 The partition's macro clock pins arrive 248.0 to 262.7 ps (slow), 186.4 to
 198.6 ps (typical) and 151.5 to 162.0 ps (fast) after its clock pin.
 
-The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of every view
-give the earliest and latest of these sinks at the view's corner, through
-both levels in the top's views, so a chip can balance the block by them.
-They are the figures of the latency files, midway between early and late.
-The project's clock check measures the same sinks at SS, TT and FF and
-fails when an arc differs from its figure by more than 2 ps. The
-partition's slow view of run 051 gives 248.0 and 286.1 ps. The top's views
-with these arcs have not been built yet, and the check has not run on
-them.
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
+``clk`` pin in every view give the earliest and latest of these sinks at
+the view's corner, through both levels in the top's views, so a chip can
+balance the block by them. They are the figures of the latency files,
+midway between early and late, from the pin with a sharp edge and no
+driving cell, since the chip's own tree drives the pin. The project's clock
+check measures the same sinks in the same way at SS, TT and FF and fails
+when an arc differs from its figure by more than 2 ps. The views of
+run 051's base revision give the following, each equal to the check's
+figure (the ECO revision's top maxima are up to 0.9 ps later):
+
+=========== ======================== ========================
+Corner      Top view (ps)            Partition view (ps)
+=========== ======================== ========================
+slow        348.5 to 416.2           248.0 to 286.1
+typical     263.3 to 326.1           186.4 to 219.8
+fast        212.4 to 274.3           151.5 to 182.2
+=========== ======================== ========================
+
+Behind the constrained driver the block's sinks arrive up to 500.0 ps
+after the pin at SS in run 051, where the table above gives run 045's
+top.
 
 3 Port budgets
 ==============

@@ -51,7 +51,13 @@ empty build folder (the machine's earlier build folders were gone), from
 64 iterations (63 min), on a misreading of that route's log: its last two
 iterations had cleared the last shorts. The second part, ``make signoff``
 again from 19:03 in the same folder, kept every stage up to the route by
-the content of its inputs and went on.
+the content of its inputs and went on. Once the top's final stage had
+passed, the recipe's main shell was stopped and its two running parts
+(hand-off and sign-off of the base, ECO top and its hand-off) went on,
+with the checks of both revisions started beside them, each target alone,
+and the ECO top's sign-off as soon as its hand-off had passed, beside the
+base's (``make check-depth`` ran once, for both revisions). The hand-off
+views were built again after commit d492b51 (below).
 
 ================================== ================ =====================
 Step                               Time (UTC)       Result
@@ -64,27 +70,35 @@ partition ECO and its views        19:17 to 20:27   passed
 sign-off rf_partition              20:27 to 20:53   SIGNOFF PASS
 sign-off rf_partition_eco          20:53 to 21:27   SIGNOFF PASS
 top, synthesis to route            19:17 to 21:16   0 violations
-top, final stage                   from 21:16       not ended at 23:00
+top, final stage                   21:16 to 22:11   setup +4.76 ps, hold
+                                                    +4.64 ps
+top ECO, hand-off of both          22:11 to 22:24   passed
+sign-off rf_top, rf_top_eco        22:20, 22:24 on  stopped at 22:57 in DRC
 ================================== ================ =====================
 
 The partition's detailed route kept four shorts of one net, the address
 bit ``raddr_in[1]`` of the ``sram_low`` macros of banks 2 and 3 (three
 against the macros, one against VSS), from its 25th iteration to its 50th,
 two at the 60th, and ended with 0 violations after 64 iterations; run
-050's took 26 min. The partition's
-sign-off figures nevertheless equal run 050's in every recorded figure but
-two (below), its wire length (285,717 um) included, and its clock latency
-files equal run 045's. Why the route took more than twice as long was not
-traced. Commit e3edc76 changes no constraint that the partition's flow
-reads, since the flow leaves ``scan_en`` free as before.
+050's took 26 min. The partition's sign-off figures nevertheless equal run
+050's in every recorded figure but two (below), its wire length (285,717
+um) included, and its clock latency files equal run 045's. Why the route
+took more than twice as long was not traced. The partition's flow reads no
+changed constraint, since it leaves ``scan_en`` free as before.
 
-The top's flow read setup -36.19 ps and 11 slew violations before its final
-swap, as in run 050, and took the same five cells to SLVT, so its flow
-stages did not change with the new bound on ``scan_en``. Its incremental
-detailed route of 50 nets in the final stage had 590 violations after its
-first iteration, which took 20 minutes, and had not ended at 23:00, when
-the run was stopped with the session. The top's sign-off, its ECO
-revision, the hand-off views and the project's checks were not reached.
+The top's final stage read setup -36.19 ps and 11 slew violations before
+its swap, as in run 050, swapped five cells, routed 50 nets again without
+violations (its incremental route took 36 min) and ended at setup +4.76 ps
+and hold +4.64 ps at the flow's extraction, as in run 050. The new bound on
+``scan_en`` changed none of the top's flow figures that the run compared.
+
+The first hand-off rewrote the clock tree arcs of ``apb_pclk`` as well as
+those of ``clk``, and the first clock check measured the sinks behind the
+constrained driver, 75 ps later at the top than the views, which are
+written without it. Commit d492b51 limits the rewrite to the ``clk`` pin
+and measures the sinks twice, behind the driver for the limits and without
+it for the arcs. The views were built again and the clock check ran on
+them.
 
 3 Sign-off
 ==========
@@ -123,25 +137,69 @@ Setup +13.0 ps and hold +5.6 ps (partition), +0.2 ps and +5.6 ps (ECO
 partition) are unchanged, so no ``scan_en`` path is the worst of its
 mode.
 
+The sign-off runs of ``rf_top`` and ``rf_top_eco`` (``--record``) had
+passed 27 checks each, with no fail, slack, sdc, constrained, exceptions
+and clocks among them, when the session's landing stopped them at 22:57
+in their DRC. Neither has a verdict, and the tops' rows in
+``runs/signoff.csv`` are still run 050's.
+
 4 Project checks
 ================
 
-None of the project's checks ran in run 051. The new clock check, with
-its comparison of the views' arcs, has not run on any build, and was not
-yet seen to fail on views with the tool's own arcs. ``tree_arcs.tcl`` was
-run by hand on run 051's slow partition view, where it moved the arcs from
-244.3 and 291.3 ps to 248.0 and 286.1 ps, and on a small model, and it
-stopped on a latency file with an unparsed line.
+The clock check passed on both revisions::
+
+    PASS clock insertion 500.0 ps, skew 76.7 ps through the hierarchy at SS; each level within its share; the views' clock tree arcs within 2 ps at SS, TT and FF
+    PASS clock insertion 500.8 ps, skew 77.5 ps through the hierarchy at SS; each level within its share; the views' clock tree arcs within 2 ps at SS, TT and FF
+
+Every arc of both levels' views equals the check's figure to 0.1 ps. On a
+copy of the views as the model writes them (the top's from the hand-off
+session, the partition's from its flow) the same check failed, as it
+should::
+
+    FAIL clock rf_partition_slow.lib min arc 244.3 against 248.0 ps; rf_partition_slow.lib max arc 291.3 against 286.1 ps; rf_top_slow.lib min arc 343.0 against 348.5 ps; rf_top_slow.lib max arc 132.0 against 416.2 ps; ...
+
+The model's own ``max_clock_tree_path`` of the top's slow view is 132.0
+ps, the latest partition clock pin, against 416.2 ps to the latest sink.
+
+The reset checks, usage (SLVT 1.6% and 2.5%), the partition's scan shift
+in both revisions and the depth check (6 reads and 3 writes a cycle at
+depths 4, 8 and 12 in both revisions) passed.
+
+The flat check's shift session at SS timed ``scan_en`` through both levels
+with +4,929.1 ps of setup (a clock gate's SE in ``u_partition_1``) and
+reports the time at which it reaches each partition's pin after the clock's
+mean arrival:
+
+=============== ========== =============== ==========
+Partition       Time (ps)  Partition       Time (ps)
+=============== ========== =============== ==========
+u_partition_0   4,524.4    u_partition_3   4,518.6
+u_partition_1   4,527.2    u_partition_4   4,453.3
+u_partition_2   4,537.5    u_partition_5   4,464.8
+=============== ========== =============== ==========
+
+Each is later than the 4,270 ps that the partition's constraints assume,
+by up to 267.5 ps, so the flat check fails on them. The top's share of the
+tree takes 453 to 538 ps, not the 270 ps of the partition's derivation (a
+20-ps buffer and 260 um of wire), since the top's flow repairs the tree
+only against the 10-ns bound. The budget itself holds: the whole tree
+meets setup by 4,929 ps, and the partition's own tree by 5,140 ps, so a
+partition assumption of 4,600 ps would cost nothing. That change reads
+into the partition's flow, which rebuilds both levels, and was not made in
+this run. Its other sessions pass: func setup +4.9 ps at SS and hold
++5.6 ps at FF, shift setup +1,023.0 ps and hold +5.6 ps, with ``scan_en``'s
+worst hold +102.8 ps at FF (a top register's SE). Shift hold is now the
+functional paths' +5.6 ps, since with ``scan_en`` free the shift session
+times them as well (+8.0 ps in run 050, with the chains alone).
 
 5 Not run
 =========
 
-* The top's final stage, the ECO top, the hand-off views of both
-  revisions and the sign-off of ``rf_top`` and ``rf_top_eco`` under the
-  new constraints. The rows of both tops in ``runs/signoff.csv`` are still
-  run 050's, under the constraints of release 1.0.
-* ``make check-all`` and ``make check-all-eco``, the flat check's new
-  ``scan_en`` report and the clock check's comparison of the arcs, so
-  neither the arrival of ``scan_en`` at the partitions' pins against their
-  4,270 ps nor the top's arcs have a figure yet.
 * The release runs.
+* The verdicts of ``rf_top`` and ``rf_top_eco``, stopped in DRC.
+* The ECO revision's flat check, besides the same miss at the partitions'
+  pins, read func setup +0.2 ps and hold +5.6 ps, shift setup +1,023.0 ps
+  and hold +5.6 ps, and ``scan_en`` +4,927.4 ps and +102.8 ps, so it fails
+  on the same six pins alone.
+* No single ``make signoff`` ran whole: the recipe was stopped twice, as
+  above.

@@ -75,7 +75,7 @@ Run   Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC 
 050   rf_top       ECO sign-off run +3.3      0         +4.1      0         0     2,251
 051   rf_partition sign-off run     +13.0     0         +5.6      0         0     4,270
 051   rf_partition ECO sign-off run +0.2      0         +5.6      0         0     4,275
-051   rf_top       detailed route   --        --        --        0         0     --
+051   rf_top       final stage      +4.8      0         +4.6      0         0     --
 ===== ============ ================ ========= ========= ========= ========= ===== ===========
 
 Area is the standard-cell area of the level alone (the top without its
@@ -158,5 +158,6 @@ of runs 044 and 048, and the release runs pass (record 050).
 
 Run 051 rebuilt both revisions from an empty build folder with ``scan_en``
 timed in shift. Both partitions end in SIGNOFF PASS with run 050's figures
-and 4,644 more timed endpoints; the top was stopped in its final stage's
-incremental routing, before its sign-off (record 051).
+and 4,644 more timed endpoints; the tops' sign-off runs were stopped in
+their DRC with no fail, the clock check passes on the views' new arcs, and
+the flat check fails on the partitions' ``scan_en`` budget (record 051).
