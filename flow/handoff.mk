@@ -43,6 +43,10 @@ HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS), \
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES   = func shift
 
+# Read after a level's SDC in shift, as its sign-off configuration lists them
+HANDOFF_SHIFT_SDC_rf_partition = flow/rf_partition/scan_enable.sdc
+HANDOFF_SHIFT_SDC_rf_top       =
+
 handoff_files = $(addprefix $(HANDOFF_OUT)/$(1)/$(1), \
                   .gds .lef .v _pins.txt \
                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_latency.txt _$(corner).spef) \
@@ -141,11 +145,13 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(1)_$(corner).spef) &: 
 	$$(HANDOFF_FLOW_$(1)) HANDOFF_DIR=$$(@D) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	    RUN_SCRIPT=$(CURDIR)/flow/handoff/extract.tcl RUN_LOG_NAME_STEM=handoff_extract run
 
-# One session a mode
+# One session a mode, reading the level's SDC and, in shift, the files that
+# sign-off reads after it (HANDOFF_SHIFT_SDC_level)
 $(HANDOFF_OUT)/$(1)/$(1)_%.sdc: $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_RESULTS_$(1))/6_final.spef \
-        flow/$(1)/$(1).sdc flow/handoff/write_sdc.tcl
+        flow/$(1)/$(1).sdc $(HANDOFF_SHIFT_SDC_$(1)) flow/handoff/write_sdc.tcl
 	mkdir -p $$(@D)
 	$$(HANDOFF_FLOW_$(1)) SIGNOFF_MODE=$$* HANDOFF_SDC=$$@ \
+	    HANDOFF_EXTRA_SDC="$$(if $$(filter shift,$$*),$$(addprefix $(CURDIR)/,$(HANDOFF_SHIFT_SDC_$(1))))" \
 	    RUN_SCRIPT=$(CURDIR)/flow/handoff/write_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$* run
 
 endef

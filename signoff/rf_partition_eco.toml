@@ -43,15 +43,17 @@ plusargs  = ["+seed=1", "+seed=2", "+seed=3"]
 # Modes
 # ----------------------------------------------------------------------------
 
-# One SDC serves both modes. It reads SIGNOFF_MODE for the period and for
-# scan_en, held low in func and timed from its port in shift.
+# The partition's SDC serves both modes. It reads SIGNOFF_MODE for the
+# period and for scan_en, held low in func and timed from its port in shift.
+# In shift scan_enable.sdc follows it and sets scan_en's arrival, 4800 ps,
+# later than the other scan ports' 4270 ps by the top's enable tree.
 [[mode]]
 name = "func"
 sdc  = ["flow/rf_partition/rf_partition.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/rf_partition/rf_partition.sdc"]
+sdc  = ["flow/rf_partition/rf_partition.sdc", "flow/rf_partition/scan_enable.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -96,10 +98,15 @@ name     = ["stall"]                 # back from the OR
 input_ns = [0.0, 0.420]
 
 [[timing.port]]
-name      = ["scan_*"]               # test controller, south edge of the top
+name      = ["scan_in*", "scan_out*"] # test controller, south edge of the top
 modes     = ["shift"]
 input_ns  = [0.0, 4.270]
 output_ns = [0.0, 4.270]
+
+[[timing.port]]
+name     = ["scan_en"]               # through the top's enable tree
+modes    = ["shift"]
+input_ns = [0.0, 4.800]
 
 [[timing.port]]
 name      = ["scan_*"]               # the shift budget's share of the period

@@ -20,7 +20,7 @@ set options [check_options {
     sdc               flow/rf_top/rf_top.sdc
     macro_lib         build/rf_partition/views/fakeregfile_64x64.lib
     instances         {u_partition_0 u_partition_1 u_partition_2 u_partition_3 u_partition_4 u_partition_5}
-    partition_scan    4270
+    partition_scan    4800
     modes             {func shift}
     work              build/checks/flat
     seconds           3600

@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Run through ORFS's run target with SIGNOFF_MODE set to func or shift. The
-# block's SDC is read as sign-off reads it, on the routed database with its
+# block's SDC, and after it the files in HANDOFF_EXTRA_SDC, are read as
+# sign-off reads them, on the routed database with its
 # parasitics and the clocks propagated, and written as plain constraints to
 # HANDOFF_SDC, so that no reader needs the project's port-budget procedures.
 
@@ -17,6 +18,11 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # corners, which the written file names as each delay's reference pin.
 set ::clock_tree_built 1
 source $::env(RF_SDC_FILE)
+if {[info exists ::env(HANDOFF_EXTRA_SDC)]} {
+    foreach extra $::env(HANDOFF_EXTRA_SDC) {
+        source $extra
+    }
+}
 report_worst_slack -max
 report_worst_slack -min
 

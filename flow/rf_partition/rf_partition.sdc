@@ -85,6 +85,8 @@ if {$mode eq "func"} {
 #   stall in              flag 150 + wire 55 + OR of 24 flags 75
 #                         + spread to six partitions 100 + skew 40   420
 #   scan_ in and out      4000 + south-edge buffer 20 + 260 um (250) 4270
+#   scan_en in shift      4000 + the top's enable tree 800
+#                         (scan_enable.sdc)                          4800
 #
 # The minimum delays are the top's minimum budget of zero; the top's wires
 # only add margin to hold.
@@ -126,8 +128,11 @@ set_input_delay  {*}$outside -min 0   [get_ports stall]
 # ----------------------------------------------------------------------------
 
 # In shift the scan ports are reached 4270 ps after the clock (the table
-# above), scan_en included. Outside shift they take the shift budget's share
-# of the functional period (4270 of 10000 ps, so 502 ps).
+# above). scan_en is reached at 4800 ps: sign-off reads scan_enable.sdc after
+# this file in shift, and it sets that arrival. Outside shift the scan ports
+# take the shift budget's share of the functional period (4270 of 10000 ps,
+# so 502 ps). For scan_en in the flow that is tighter than its own share
+# (4800 of 10000 ps, 564 ps), and its case analysis leaves it unused in func.
 set scan_delay 502
 if {$mode eq "shift"} {
     set scan_delay 4270
