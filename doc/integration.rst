@@ -192,10 +192,16 @@ flop and clock gate of both levels, across the die. Sign-off times it from
 the pin in shift, with 4,000 ps outside the block after the mean arrival of
 ``clk`` and of ``apb_pclk``, for setup at SS and hold at FF, so it must
 change only while the clocks run at the shift period. Each partition's
-constraints take its ``scan_en`` pin to be reached 4,270 ps after the
-clock. In run 051 the partition's own tree met setup by 5,140.5 ps at SS
-and hold by 15.0 ps at FF. The top's tree, and the time at which it reaches
-the partitions' pins, have not been measured yet.
+constraints take its ``scan_en`` pin to be reached 4,800 ps after the
+mean clock arrival at its registers: the 4,000 ps outside the block and
+800 ps for the top's part of the tree, which in run 052 reached the six
+partitions' pins 453.3 to 537.5 ps after it at SS (flat). The other scan
+ports of a partition are reached at 4,270 ps. The top's flow bounds the
+whole tree, through the partitions' views, by the shift period, and not
+its arrival at the partitions' pins; the project's flat check compares
+that arrival with the 4,800 ps. In run 052 the whole tree met setup by
+4,929.1 ps at SS and hold by 102.8 ps at FF (flat), and the partition's
+own tree met setup by 4,610.5 ps and hold by 15.0 ps.
 
 5 Supply pins and bumps
 =======================

@@ -42,7 +42,7 @@ rf_top,bench_writes_per_cycle,3
 rf_top,cell_area_um2,2250.64
 rf_top,core_area_um2,79788.1
 rf_top,die_area_um2,79825.4
-rf_top,excepted_endpoints,2484
+rf_top,excepted_endpoints,7194
 rf_top,exceptions,14
 rf_top,hold_slack_ns,0.005267
 rf_top,max_delays_ns,11.176
@@ -50,7 +50,7 @@ rf_top,period_ns,1.176
 rf_top,power_mw,161.4
 rf_top,setup_slack_ns,0.001687
 rf_top,synth_cells,9230
-rf_top,timed_endpoints,11651
+rf_top,timed_endpoints,13221
 rf_top,wire_length_um,399949
 rf_top_eco,bench_cycles,1797
 rf_top_eco,bench_reads_per_cycle,6
@@ -60,7 +60,7 @@ rf_top_eco,bench_writes_per_cycle,3
 rf_top_eco,cell_area_um2,2250.64
 rf_top_eco,core_area_um2,79788.1
 rf_top_eco,die_area_um2,79825.4
-rf_top_eco,excepted_endpoints,2484
+rf_top_eco,excepted_endpoints,7194
 rf_top_eco,exceptions,14
 rf_top_eco,hold_slack_ns,0.004061
 rf_top_eco,max_delays_ns,11.176
@@ -68,5 +68,5 @@ rf_top_eco,period_ns,1.176
 rf_top_eco,power_mw,161.624
 rf_top_eco,setup_slack_ns,0.003349
 rf_top_eco,synth_cells,9230
-rf_top_eco,timed_endpoints,11651
+rf_top_eco,timed_endpoints,13221
 rf_top_eco,wire_length_um,399949
