@@ -45,8 +45,10 @@ on one machine (15 cores, 47 GB), by hand in the order of ``make signoff``
 after the flow: the hand-off of both revisions (its SDCs only, since
 ``write_sdc.tcl`` had changed), ``signoff run --record`` on both
 partitions side by side and then on both tops side by side, and the
-project's checks of both revisions beside them. ``make`` kept every flow
-stage and view of both levels by content.
+project's checks of both revisions beside them. No flow stage ran. Every
+stage's hash of both levels, computed as ``flow/common/stages.tcl``
+computes it from the checkout at commit 2c7e889, equals the stamp that
+run 051 recorded, so ``make`` would keep them all.
 
 ================================== ================ =====================
 Step                               Time (UTC)       Result
@@ -58,6 +60,8 @@ check-flat, check-flat-eco         23:35 to 00:14   PASS
 sign-off rf_top                    00:03 to 01:07   SIGNOFF PASS
 sign-off rf_top_eco                00:04 to 01:09   SIGNOFF PASS
 other checks, both revisions       00:14 to 01:24   PASS
+release bars rf_partition, rf_top  01:11 to 02:37   SIGNOFF PASS, both
+release bars, ECO revision         01:11 to 02:42   SIGNOFF PASS, both
 ================================== ================ =====================
 
 The hand-off's shift SDC of the partition now gives ``scan_en`` 4,800 ps
@@ -111,6 +115,16 @@ rf_partition       +4,610.5 ps (a clock      +15.0 ps
 rf_partition_eco   +4,607.5 ps               +14.4 ps
 ================== ========================= =========================
 
+The release bars then ran as ``make release`` runs them after its
+sign-off part, ``signoff run --release`` on each partition and then its
+top, the two revisions side by side, and compared their figures with the
+record just written::
+
+    SIGNOFF PASS rf_partition: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS rf_partition_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS rf_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS rf_top_eco: 32 passed; not applicable: antenna, faults
+
 4 Project checks
 ================
 
@@ -145,6 +159,6 @@ of the check's figure at SS, TT and FF), as in run 051.
 5 Not run
 =========
 
-* The release runs, at the time of this record.
-* No ``make signoff`` ran whole: the flow's stages were those of run 051,
-  and the hand-off, sign-off runs and checks were started by hand.
+* No ``make signoff`` or ``make release`` ran whole: the flow's stages
+  were those of run 051, and the hand-off, sign-off runs, checks and
+  release bars were started by hand.

@@ -169,5 +169,5 @@ the flat check fails on the partitions' ``scan_en`` budget (record 051).
 Run 052 gave the partitions' ``scan_en`` 4,800 ps in shift, a sign-off
 constraint that the flow does not read, and signed off all four
 configurations with ``--record`` on run 051's databases: SIGNOFF PASS with
-run 050's figures but for the endpoint counts, and the flat check passes
-(record 052).
+run 050's figures but for the endpoint counts, the release bars pass on
+all four, and the flat check passes (record 052).
