@@ -336,7 +336,8 @@ top's are written the same way from its final database, on the revision's
 partition views. Each SPEF is an extraction of the final database with the
 flow's rules. The kit gives one rule set, with one process corner, so the
 slow, typical and fast SPEF are the same extraction, as in sign-off. Each
-SDC is read as sign-off reads it, on the final database with its parasitics,
+SDC is read as sign-off reads it (the partition's in shift with
+``scan_enable.sdc`` after it), on the final database with its parasitics,
 and written with ``write_sdc``. Its times are in ps and its capacitances in
 fF, and a ``set_units`` line makes a session in other units warn. Every
 budget names one reference register, the one whose clock arrives nearest
